@@ -1,0 +1,605 @@
+Queue manager
+=============
+
+The queue manager keeps the cell lists of one egress traffic-manager slice. The slice serves four
+400G ports with 128 queues each, so 512 queues share 16,384 cells of 256 bytes. The cells are held
+in the neighbouring buffer block, and this block holds only the linked lists, the free cells and
+the per-queue state. It hands out buffer write addresses for arriving cells and descriptors for
+departing ones. The block is implemented flat in ASAP7 at 900 MHz, with 19 SRAM macros placed
+around its bank crossbar. What is seen at its ports and registers is specified in *Interface*.
+
+Three ideas come from the per-flow queue manager of "Design and Implementation of a Per-Flow Queue
+Manager for an ATM Switch using FPGA technology". Every sub-list keeps a pre-allocated tail cell
+(section 7.3.8), so an enqueue writes a single word. Freed cells return straight to enqueue through
+a bypass FIFO (section 7.3.7). Congestion is marked with a high watermark and a lower clearing
+level (section 7.2.5), here applied on dequeue, with the low level set as an offset below the high
+one.
+
+Function
+--------
+
+Each queue is four interleaved sub-lists, and sub-list j takes cells of bank j only. Enqueues
+append to the sub-lists in turn and dequeues pop them in the same turn, so the k-th cell of a
+queue always lands in the sub-list that its k-th dequeue pops and queue order is kept. Two
+dequeues of one queue in consecutive cycles read different banks, which lets the dequeue loop
+take four cycles at one dequeue a cycle.
+
+A sub-list is empty when its head equals its tail. The tail is a cell that the sub-list already
+owns. An enqueue writes the cell's descriptor into the tail's word, with the next pointer set to a
+newly allocated cell of the same bank, returns the old tail as the buffer write address and makes
+the new cell the tail. A dequeue reads the head's word, returns the head with the descriptor, and
+moves the head to the next pointer. The 2,048 pre-allocated tails are never free.
+
+The block takes one enqueue and one dequeue a cycle, 900 M cells/s each way against the 781 M
+that the four ports need. The specification's figure is at least 855 M cells/s each way with
+traffic spread over all queues and with all traffic on one queue.
+
+Data formats
+------------
+
+Each next-pointer word has 39 bits, a 32-bit descriptor ``d`` under a 7-bit Hsiao (39,32) check
+with odd-weight columns, stored as {check, ``d``}. An all-zero descriptor has an all-zero check.
+
+.. list-table:: Descriptor
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - field
+     - bits
+     - note
+   * - next pointer
+     - 13:0
+     - full cell address
+   * - end of packet
+     - 14
+     -
+   * - valid bytes
+     - 22:15
+     -
+   * - tag
+     - 31:23
+     - passed through
+   * - free-list word
+     - 13:0
+     - next free cell of the same macro, other fields 0
+
+Queue state sits in 64-bit words of the 128x64 macros. The record of queue ``q`` is word
+``q[6:0]`` of macro ``q[8:7]``, and its count lane is lane ``q[1:0]`` of word ``q[8:2]``.
+
+.. list-table:: Queue state words
+   :header-rows: 1
+   :widths: 22 78
+
+   * - word
+     - layout
+   * - head record
+     - head of sub-list j at [14j+13:14j], dequeue turn [57:56], other bits 0
+   * - tail record
+     - tail of sub-list j at [14j+13:14j], enqueue turn [57:56], packet state [59:58], other bits 0
+   * - count word
+     - lane l at [16l+15:16l], a 15-bit count in [16l+14:16l] and a spare bit [16l+15]
+   * - packet state
+     - 00 IDLE, 01 OPEN, 11 TRUNC, 10 REJECT
+
+The dequeued count's spare bit is the queue's mark state, and the other spare bits stay 0.
+Occupancy is the enqueued count less the dequeued count, modulo 2^15, and the largest queue holds
+14,336 cells.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 64
+
+   * - macro
+     - count
+     - use
+   * - ``fakeram7_2048x39``, 20.33 x 166.6 um, single port
+     - 8
+     - next-pointer banks 0 to 3, two macros each (cell bit 11)
+   * - ``fakeregfile_128x64``, 8.36 x 33.6 um, one read and one write port, bit mask
+     - 4
+     - head records
+   * - ``fakeregfile_128x64``
+     - 4
+     - tail records
+   * - ``fakeregfile_128x64``
+     - 3
+     - enqueued count, dequeued count, and the dequeue side's copy of the enqueued count
+
+Every macro sits behind a wrapper (``qm_sram_2048x39``, ``qm_regfile_128x64``). Record and count
+writes use the bit mask, so a write-back changes only the fields it moved. The kit does not say
+what a two-port macro returns when a word is read and written at the same edge. The wrapper
+therefore compares the addresses and merges the written bits into the read data, and the project's
+simulation model of the macro returns X for an unmerged read. Read data of the 2048x39 is defined
+only in the cycle after the read and is captured there. The enqueue pipeline writes the enqueued
+count and its copy with the same value in the same cycle, so the dequeue pipeline has a read port
+of its own.
+
+Initialisation writes every word of every macro, so no read ever meets an unwritten word. Sub-list
+j of queue ``q`` gets cell {j, ``q[0]``, 000, ``q[8:1]``}, in words 0 to 255 of both macros of each
+bank. The other 3,584 cells of a bank are words 256 to 2,047 of both macros. The first
+``BYPASS_DEPTH`` of them, taken alternately from the two macros in increasing word order, fill the
+bank's bypass FIFO, and the rest form one free list per macro, linked in increasing word order.
+Words 0 to 255 are written with an all-zero word, and every word from 256 up with a link to the
+next word of its macro, which the FIFO cells ignore and the last cell of each list never uses.
+
+Enqueue pipeline
+----------------
+
+An enqueue accepted in cycle c passes four stages and commits in E3. The pipeline never stalls
+after acceptance, because the response FIFO and the event FIFO reserve room when a request is
+accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 84
+
+   * - stage
+     - cycle
+     - work
+   * - E0
+     - c
+     - request registered
+   * - E1
+     - c+1
+     - tail record and enqueued count read
+   * - E2
+     - c+2
+     - enqueue turn (forwarded from E3 of the same queue) picks sub-list j, packet state
+       (forwarded), F of bank j, P and R decide admission, and the new cell N is taken from bank
+       j's allocation window
+   * - E3
+     - c+3
+     - masked write of tail j = N, turn + 1 and state (state alone on a drop), enqueued count + 1
+       into the count and its copy, descriptor {N, eop, bytes, tag} posted to old tail T, response
+       {T, 0} or {0, 1} pushed, commit reported to the dequeue pipeline and the status unit
+
+Turn, count and packet state are forwarded from E3 to E2 for back-to-back enqueues of one queue.
+An enqueue two cycles behind reads the record in the cycle of the write, which the wrapper merge
+covers. The tail loop is three cycles and contains no bank access. P, the number of open packets,
+is a register of the enqueue unit. The allocation window shows the two oldest entries of each
+bank's bypass FIFO, so an enqueue can take a cell in the cycle after another enqueue took one from
+the same bank, before the take has reached the free-cell manager.
+
+Dequeue pipeline
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 84
+
+   * - stage
+     - cycle
+     - work
+   * - D0
+     - d
+     - request registered
+   * - D1
+     - d+1
+     - head record, dequeued count and enqueued-count copy read
+   * - D2
+     - d+2
+     - dequeue turn (forwarded from non-empty dequeues of the queue in D3 and D4) picks head H,
+       emptiness test, bank read of H issued when non-empty
+   * - D3
+     - d+3
+     - word returns through the crossbar (from the posted-write buffer on a hit), word and
+       syndrome registered
+   * - D4
+     - d+4
+     - correction and pointer check, masked write of head j = next, turn + 1, dequeued count + 1
+       and mark state, full-occupancy test for the empty event, answer pushed in d+4 or d+5
+
+The head of sub-list j is read in D1 and written back in D4. The next dequeue of that sub-list can
+be four dequeues later, so the loop from the head read through the bank, the crossbar and the
+correction back to the head write is exactly four cycles. No stage can be added, and the bank read
+never waits. Because the write-back is masked and the wrapper merges same-edge reads, only the
+turn, the dequeued count and the mark state are forwarded between dequeues of one queue, never the
+58-bit record.
+
+The emptiness test in D2 uses the occupancy read in D1, copy less dequeued count, which includes
+every enqueue committed up to cycle d+1, less the non-empty dequeues of the queue still in D3 and
+D4. Enqueues that commit in d+2 or later are not counted. Their descriptor writes may not yet be
+posted when the bank is read, so counting them would return a stale word. An empty dequeue issues
+no bank read and writes nothing. For the active map the pipeline also counts the commits on its
+queue during D2 to D4, and reports the queue empty only when that full occupancy is zero.
+
+The answer FIFO records, with each answer, how many enqueue responses had been pushed, and shows
+the answer only once that many responses have been taken. A cell is therefore never sent east
+before its write address has left on the west. The counters are 8 bits wide, more than twice the
+response FIFO's depth, so their comparison modulo 256 is exact.
+
+Bank crossbar
+-------------
+
+The crossbar connects the enqueue pipeline, the dequeue pipeline and the free-cell manager to the
+eight macros. Each macro takes one access a cycle, with dequeue reads first, then posted writes
+(enqueue descriptors and free-list pushes), then refill reads. Each macro has a posted-write
+buffer of 12 to 16 entries. Every write is encoded on entry, and a read that matches a posted
+write is answered from the newest match, including writes still in the channel's request register.
+A registered signal, ``wbuf_ok``, is low while any buffer's free entries are fewer than the writes
+that can still arrive from the enqueue stages, the free path and the registered readies, and
+``enq_ready`` and ``free_ready`` follow it. An assertion checks that a full buffer is never written.
+Every read is checked, and error injection flips codeword bits on the next chosen write.
+
+Free-cell manager
+-----------------
+
+Each bank has a bypass FIFO of ``BYPASS_DEPTH`` 12-bit entries (the macro bit and the word) and one
+free list per macro, kept as a head and a count. A freed cell enters its bank's FIFO, or is pushed
+onto its macro's list with one posted write when the FIFO is full. While the FIFO holds fewer than
+``BYPASS_DEPTH``/2 entries, a refill engine pops the lists alternately with one low-priority read
+each, and the popped word's pointer becomes the list's new head. A popped word that is
+uncorrectable or points outside its macro is fatal. The free count F of a bank is its FIFO, its
+lists and its refills in flight, registered.
+
+``enq_ready`` is held low while a bank's FIFO holds fewer cells than the enqueues that can still
+reach E2 and that bank still has cells on its lists or in refill. A bank with no free cell at all
+does not lower it, so the drop rule applies instead of a stall.
+
+``BYPASS_DEPTH`` is planned at 64 and allowed from 32 to 96. Throughput holds over that range
+because each bank's FIFO only has to cover the refill latency while takes and frees of the bank
+balance, which the initial turns arrange for traffic spread over queues.
+
+Control and status
+------------------
+
+The control unit runs initialisation after every core reset and on the init command, which is an
+``axi_clk`` pulse detected by its rising edge in the core. The command closes ``enq_`` and
+``deq_``, waits until both pipelines, the crossbar buffers and the three output FIFOs are empty,
+keeps ``free_`` open until the outstanding count is zero, closes it, and starts the rebuild. All
+macros are written in parallel in about 2,100 cycles. The status unit then sends an empty event for
+every active queue and clears the map, and the ports open. The outstanding count is the non-empty
+answers taken less the cells accepted on ``free_``, 15 bits, reset by the core reset.
+
+A fatal error is sticky until initialisation. It closes all three core ports, lets the work in
+flight finish, turns the dequeues still in the pipeline into empty answers, and records the cell
+and the cause. The status unit keeps the 512-bit active map. It is set by a committed enqueue that
+finds its queue inactive and cleared by the full-occupancy report of a dequeue, and each change is
+an event. The register unit captures every core value in an ``axi_clk`` register before it reaches
+the read data, and settings and command pulses leave from ``axi_clk`` registers, so no ``axi_``
+pin meets a core register.
+
+Hazards and ordering
+--------------------
+
+The pipelines share state in four places, and each has one rule.
+
+* The word of a cell that is enqueued and soon dequeued. The dequeue counts only enqueues committed
+  by d+1, whose writes are posted before its bank read, and the crossbar answers a read from the
+  newest posted write.
+* The counts. The dequeue pipeline reads its own copy, written in the same cycle as the count, and
+  forwards its own dequeued count. An enqueue and a dequeue of one queue never write the same word
+  of the same macro.
+* The active map. Only a full-occupancy report can clear it, and a dequeue-side event and an
+  enqueue-side event in one cycle are always for different queues.
+* The free cells. The buffer frees a cell only after its answer, once, and the cell is handed out
+  again from its bank's FIFO or free lists. Initialisation waits for every outstanding cell, so no
+  cell ever has two owners.
+
+Two further rules order the edges: every answer waits for the responses pushed before it, and a
+fatal error answers the dequeues behind it empty. The protocol between the two pipelines, the
+crossbar and the free-cell manager is model-checked at its smallest colliding size, with the
+messages in one model and the pipelines cycle by cycle in another, as described in *Protocol
+models*.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` runs at 1.111 ns. ``axi_clk`` is ``clk`` divided by two outside the block, 2.222 ns, and
+the constraints define it as a generated clock of ``clk`` at its own port. The clocks are
+synchronous, so transfers between them are timed paths without synchronizers, and the two trees are
+balanced at the registers that cross. In scan shift the divider passes ``clk``, and both run at
+10 ns.
+
+Each domain has a reset synchronizer (``qm_reset_sync``). Its asynchronous output asserts with the
+pin and releases after two flops of its own clock, and is used only to force the port readies low.
+Its synchronous output is the same signal after one more flop, and every other register of the
+domain resets synchronously from it. A settings or status register therefore never changes in the
+middle of a cycle of the other domain, and every functional flop stays scannable, since the kit's
+scan flops have no asynchronous reset. Data registers whose valid bit is reset have no reset. The
+core reset is shared with the buffer and the scheduler.
+
+Each pipeline (enqueue, dequeue, crossbar write buffers, free-cell manager) has its own clock gate,
+an ASAP7 ICG cell behind ``qm_clock_gate`` with ``scan_en`` as test enable. Valid and control
+flops run on the free clock, and wide payload flops on the gated one. Macro clock pins hang on the
+register tree. The flow leaves ``scan_en`` free, so shift paths behind the gates get hold repair,
+and only the sign-off modes set it by case analysis.
+
+Scan uses 16 chains shifted at 100 MHz, stitched by location after the first global placement. No
+chain mixes the two clock trees, so the ``axi_clk`` registers have a chain of their own, and no
+chain ends on the first stage of a synchronizer. Reset synchronizer flops stay off the chains.
+
+Floorplan
+---------
+
+The outline follows from the macro area and the starting cell area at 56% utilization and 1.4:1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - area
+   * - 8 x 2048x39, 8 x 20.33 x 166.6 um
+     - 27,096 um2
+   * - 11 x 128x64, 11 x 8.36 x 33.6 um
+     - 3,090 um2
+   * - standard cells at the start
+     - about 6,000 um2
+   * - sum
+     - 36,186 um2
+   * - core at 56% (sum / 0.56)
+     - 64,620 um2
+   * - 1.4:1 rectangle, sqrt(64,620 x 1.4) by sqrt(64,620 / 1.4)
+     - 300.8 x 214.8 um
+
+The core is 300 x 215 um (64,500 um2, 56.1%). Utilization counts macros and standard cells over
+the core area. The next-pointer macros are 166.6 um tall, so they stand upright in one row across
+the middle, with a strip of 24.2 um above and below. The row holds seven columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - column
+     - width
+     - contents
+   * - west
+     - 26 um
+     - enqueue pipeline, four tail macros and the enqueued-count macro in two stacks, ``enq_`` pins
+   * - bank 0, bank 1
+     - 54.66 um each
+     - macro A, a 14 um channel, macro B
+   * - centre
+     - 36 um
+     - two stacks of three 128x64 (two head macros and one count macro each) facing a 19.3 um
+       channel, dequeue loop
+   * - bank 2, bank 3
+     - 54.66 um each
+     - as banks 0 and 1
+   * - east
+     - 19.4 um
+     - answer and event FIFOs, status unit, ``deq_`` pins
+
+The bank row is 4 x 54.66 = 218.6 um. In each bank, macro A (cell bit 11 = 0) stands mirrored with
+its pins facing east and macro B unmirrored with its pins facing west, so both face the channel.
+A 2048x39 has its read data on the lowest 67.6 um of the pin edge, write data above it and the
+address and controls between 140.6 and 164.7 um. The channel holds that bank's crossbar part (two
+posted-write buffers, the ECC encoder, address and data registers, and the hold cells of both
+macros' inputs). At 16 entries its content is about 1,100 um2 in 2,330 um2, which leaves room for
+the 2 x 78 data wires and 2 x 13 address and control wires that meet the pin edges on M4.
+
+The centre stacks are flipped vertically, so each 128x64 has its read data on its top 9 um. The
+head macros occupy the upper two rows of each stack, between 123 and 191 um, and the dequeued-count
+and copy macros the row below. Head read data then leaves at 148 to 191 um, level with the banks'
+address pins at 165 to 183 um, and the farthest bank is about 100 um away instead of 240. The D3
+and D4 logic sits under the stacks, at the height of the banks' read data (24 to 92 um), so
+corrected pointers return near where they leave the banks. The tail and enqueued-count macros stand
+at the west with the enqueue pipeline. The count macros of the centre are fed from E3 over a
+registered path of about 150 um.
+
+The north strip holds the register unit and the AXI4-Lite and scan pins. The south strip holds
+bypass FIFO j under bank j, the free-list engines and the ``free_`` pins. Every macro has its pins
+on M4 along one long edge, facing logic. The macros block M1 to M4, so horizontal buses cross the
+row on M6. Signals route on M1 to M7, and M8 and M9 carry the top's power. A halo of 1 um keeps
+cells off the macro edges, and each macro input needs about 50 ps of hold at every corner, two to
+five delay cells placed on the register side of the address and data muxes.
+
+.. list-table:: Pins
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - edge
+     - pins
+     - placement
+   * - west
+     - 46
+     - ``enq_``, on M4 and M6 beside the enqueue column
+   * - east
+     - 70
+     - ``deq_``, on M4 and M6 beside the east column
+   * - south
+     - 16
+     - ``free_``, on M5 and M7 near the middle
+   * - north
+     - 143
+     - ``axi_`` (106), ``scan_`` (33), ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n`` (clocks near
+       the middle), on M5 and M7
+
+RTL freeze
+~~~~~~~~~~
+
+The outline is fixed at RTL freeze from the cell area of that synthesis at 56% utilization, and
+then joins the specification's limits. RTL freeze has not been declared, so the 300 x 215 um above
+follows the starting estimate.
+
+Timing budgets
+--------------
+
+The period is 1.111 ns at SS, 0.63 V and 100 C, with 30 ps of setup uncertainty, 8 ps of hold
+uncertainty and 5% OCV. The SRAM views are typical only and carry a 10% derate, so every figure
+that includes a macro is an estimate. Gate and wire figures are SS estimates for the floorplan
+above.
+
+.. list-table:: Loop stage D2, head read data to bank pins
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ps
+   * - head macro clock to output (218 ps typical + 10%)
+     - 240
+   * - turn forwarding and 4:1 head select
+     - 120
+   * - crossbar address mux (dequeue over posted write)
+     - 40
+   * - wire to the farthest bank's address pins, about 120 um with two repeaters
+     - 150
+   * - macro setup (50 ps typical + 10%)
+     - 55
+   * - setup uncertainty and 5% OCV on 550 ps
+     - 58
+   * - total against 1,111
+     - 663
+
+The bank's chip enable takes the emptiness result, which is the longer branch of D2: count macro
+clock to output (240), count forwarding (40), a 15-bit subtract and compare (200), the macro
+select by head bit 11 (40) and about 170 um of wire (190), then setup, uncertainty and OCV (120),
+about 830 ps. Hold cells must not be placed after the address mux, where two to five of them would
+add 70 to 175 ps to D2.
+
+.. list-table:: Loop stage D3, bank read data to syndrome register
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ps
+   * - bank clock to output (218 ps typical + 10%)
+     - 240
+   * - wire back to the centre, about 100 um
+     - 150
+   * - macro select and posted-write hit mux (selects registered in D2)
+     - 80
+   * - SEC-DED syndrome, four levels of XOR
+     - 180
+   * - register setup, setup uncertainty and 5% OCV
+     - 95
+   * - total against 1,111
+     - 745
+
+Correction, the pointer check and the masked write-back fill D4 and can also take the correction's
+last level if D3 runs late. E2 is about 800 ps: the tail macro's output, turn forwarding, the
+admission compare of F against R and P, and the allocation window select. The port budgets leave
+about 600 ps inside the block for ``enq_`` (445 ps outside), 500 ps for ``deq_`` (555 ps),
+550 ps for ``free_`` (500 ps) and 1,050 ps of ``axi_clk`` for ``axi_`` (1,100 ps). Each port meets
+a register placed near its pin.
+
+Power
+-----
+
+At full rate the kit's Liberty charges each macro clock pin 2 x 1.345 pJ a cycle, about 2.42 mW,
+and each macro leaks 0.13 mW. The specification's limits add 1.45 mW to each 2048x39, which brings
+it from 2.55 to its specified 4 mW, and nothing to each 128x64, whose two clock pins already give
+about 5 mW, above the specified 2 mW. These figures rest on typical-only SRAM views and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - mW
+   * - 8 x 2048x39 at 4 mW
+     - 32
+   * - 11 x 128x64 at 4.97 mW
+     - 55
+   * - standard cells and clock tree, about 50,000 cells
+     - 63
+   * - block, in 0.0645 mm2
+     - about 150
+
+Static IR drop is analysed at the typical corner, 0.7 V, so 3% is 21 mV per rail. The block draws
+about 214 mA per rail, 3.3 uA/um2 on average, and the grid is sized for 5 uA/um2. Each 128x64
+draws 7.1 mA in 281 um2, and gets local straps. The strap pitch of each layer follows from the
+drop of a uniformly loaded strap fed at both ends, i r L^2 / 8, where i is the current collected
+per um of strap (the density times the strap pitch), r the strap's resistance per um and L the
+pitch of the layer that feeds it. Resistances come from the kit's RC table.
+
+.. list-table:: Power grid
+   :header-rows: 1
+   :widths: 12 14 14 12 14 12 22
+
+   * - layer
+     - direction
+     - pitch per rail
+     - width
+     - r
+     - drop
+     - fed by
+   * - M1, M2
+     - rails
+     - 0.54 um
+     - 0.018 um
+     - 27.8 ohm/um
+     - 1.1 mV
+     - M5 at 10.8 um
+   * - M5
+     - vertical
+     - 10.8 um
+     - 0.24 um
+     - 1.93 ohm/um
+     - 2.1 mV
+     - M6 at 12.8 um
+   * - M6
+     - horizontal
+     - 12.8 um
+     - 0.544 um
+     - 0.70 ohm/um
+     - 2.1 mV
+     - M7 at 19.2 um
+   * - M7
+     - vertical
+     - 19.2 um
+     - 0.544 um
+     - 0.74 ohm/um
+     - 1.4 mV
+     - M8 at 12.5 um
+   * - M8
+     - horizontal
+     - 12.5 um
+     - 1.0 um
+     -
+     -
+     - M9 at 50 um
+   * - M9
+     - vertical
+     - 50 um
+     - 4.0 um
+     -
+     -
+     - bumps every 50 um
+
+M1 to M7 then account for 6.7 mV. The kit's RC table has no figure for M8 and M9, so their share
+is held to 8 mV by the grid analysis at the floorplan stage, and the remaining 6 mV covers vias and
+the local peaks. Over each column of 128x64 macros, M5 straps at 2.16 um and M6 straps at 4.32 um
+take the macro current to two M7 pairs of their own, which keeps that column within 1.5 mV on M7.
+The straps use 4.4% of M5, 8.5% of M6 and 5.7% of M7. The supply pins are the M9 straps, and the IR
+analysis feeds each rail at the bump positions of the integration notes.
+
+Vt mix and size
+---------------
+
+Synthesis maps to LVT and RVT cells. Repair may use SLVT on failing paths, and SLVT must stay at
+most 32% of cells, counted by the sign-off check. Hold delay cells are RVT.
+
+.. list-table:: Size estimate
+   :header-rows: 1
+   :widths: 70 30
+
+   * - part
+     - cells
+   * - bypass FIFOs, about 150 cells per entry of ``BYPASS_DEPTH`` over four banks (64)
+     - 9,600
+   * - posted-write buffers, 8 x 16 entries of 50 bits, match and select
+     - 10,000
+   * - hold cells at macro inputs
+     - 4,000 to 9,000
+   * - enqueue and dequeue pipelines, forwarding, marking
+     - 8,000
+   * - SEC-DED encoders, syndrome and correction
+     - 3,000
+   * - active map, events and output FIFOs
+     - 5,000
+   * - registers, counters and control
+     - 4,000
+   * - free lists, refill and allocation windows
+     - 2,000
+   * - clock tree
+     - 1,500
+   * - total
+     - about 50,000
+
+The allowed range of ``BYPASS_DEPTH``, 32 to 96, spans about 9,600 cells.
