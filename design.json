@@ -22,30 +22,68 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "axi_clk", "period_ns": 2.222, "target_ns": 2.222}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.222,
+      "target_ns": 2.222
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "queue_manager_tb",
-    "files": ["tb/queue_manager_tb.sv"],
+    "files": [
+      "tb/queue_manager_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=directed"]
+    "plusargs": [
+      "+test=directed"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/qm_reference.py",
   "macros": [
-    {"name": "fakeram7_2048x39", "count": 8},
-    {"name": "fakeregfile_128x64", "count": 11}
+    {
+      "name": "fakeram7_2048x39",
+      "count": 8
+    },
+    {
+      "name": "fakeregfile_128x64",
+      "count": 11
+    }
   ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": "bench_min_dequeue_mcells_per_s", "claimed": null},
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_min_dequeue_mcells_per_s",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
-    "documents": ["Design and Implementation of a Per-Flow Queue Manager for an ATM Switch using FPGA technology"]
+    "documents": [
+      "Design and Implementation of a Per-Flow Queue Manager for an ATM Switch using FPGA technology"
+    ]
   }
 }

@@ -1,5 +1,5 @@
 module queue_manager #(
-  parameter int BYPASS_DEPTH = 64
+  parameter int BYPASS_DEPTH = 32
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,0 +1,45 @@
+source [file join [file dirname [info script]] setup.tcl]
+read_stage pins
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails under every row, straps north-south on M5 and M7 and east-west on M6 and M8,
+# supply pins on M9 where the top's grid lands. These pitches hold 150 mW in 0.065 mm2
+# to 1 % static drop at 0.7 V from the bump map of the place stage; most of the drop
+# falls in the rails and M5, which is why M5 and M6 are the dense ones.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -pitch 5.400 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.400 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.800 -offset 2.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -pitch 5.400 -offset 4.000
+add_pdn_stripe -grid core -layer M9 -width 1.600 -pitch 5.400 -offset 4.000
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# via arrays above M6 keep the deck's cut spacing, which the default arrays break
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# next-pointer macros: their M4 supply bars meet the core's M5 straps
+define_pdn_grid -name rams -voltage_domains CORE -macro -cells fakeram7_2048x39 -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid rams -layers {M4 M5}
+
+# record macros draw about 5 mW each in 8.4 x 33.6 um, eight times the block's density,
+# so they get straps of their own at a quarter of the core's pitch
+define_pdn_grid -name records -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid records -layer M5 -width 0.120 -pitch 1.350 -offset 0.600
+add_pdn_connect -grid records -layers {M4 M5}
+add_pdn_connect -grid records -layers {M5 M6}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage pdn
