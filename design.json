@@ -48,14 +48,32 @@
   "bench": {
     "top": "queue_manager_tb",
     "files": [
+      "tb/qm_tb_pkg.sv",
+      "tb/qm_tb_axi_master.sv",
+      "tb/qm_tb_source.sv",
+      "tb/qm_tb_buffer.sv",
+      "tb/qm_tb_scheduler.sv",
+      "tb/qm_tb_scoreboard.sv",
       "tb/queue_manager_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=directed"
-    ]
+      "+test=directed",
+      "+test=fullbuffer",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=onequeue",
+      "+test=nearempty +seed=3",
+      "+test=marking",
+      "+test=ecc",
+      "+test=resets",
+      "+test=latency",
+      "+test=workload",
+      "+test=onequeue_rate"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/qm_reference.py",

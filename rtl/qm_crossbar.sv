@@ -7,10 +7,10 @@ module qm_crossbar (
   input  logic [13:0] enq_wr_cell,
   input  logic [31:0] enq_wr_desc,
 
-  input  logic        deq_rd_early,
+  input  logic [3:0]  deq_rd_bank,
   input  logic        deq_rd_valid,
-  input  logic [13:0] deq_rd_cell,
-  output logic [38:0] deq_rd_word,
+  input  logic [11:0] deq_rd_cell [4],
+  output logic [31:0] deq_rd_word,
   output logic [6:0]  deq_rd_syndrome,
 
   input  logic        push_valid,
@@ -56,15 +56,12 @@ module qm_crossbar (
   logic [13:0]      enq_q_cell;
   logic [31:0]      enq_q_desc;
   logic [1:0]       enq_q_flip;
-  logic [6:0]       enq_check;
-  logic [38:0]      enq_code;
+  logic [31:0]      enq_data;
   logic             push_q_valid;
   logic [13:0]      push_q_cell;
   logic [13:0]      push_q_next;
   logic [1:0]       push_q_flip;
-  logic [31:0]      push_desc;
-  logic [6:0]       push_check;
-  logic [38:0]      push_code;
+  logic [31:0]      push_data;
   logic             init_q_valid;
   logic [10:0]      init_q_word;
   logic [10:0]      init_q_next;
@@ -76,9 +73,11 @@ module qm_crossbar (
   logic [3:0]       buffer_load;
   logic [3:0]       room_low;
   logic [3:0]       channel_idle;
-  logic [1:0][38:0] bank_word [4];
+  logic [1:0][31:0] bank_word [4];
   logic [1:0][6:0]  bank_syndrome [4];
-  logic [2:0]       deq_macro_q;
+  logic [1:0]       deq_pick_q [4];
+  logic [31:0]      deq_word;
+  logic [6:0]       deq_syndrome;
 
   // error injection, armed on the command's rising edge
   assign inj_start = inj_cmd & ~inj_cmd_q;
@@ -104,7 +103,7 @@ module qm_crossbar (
     end
   end
 
-  // request registers, encoded with the injected flips on bits 0 and 1
+  // request registers, with the injected flips on bits 0 and 1
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       enq_q_valid <= 1'b0;
@@ -128,20 +127,8 @@ module qm_crossbar (
     end
   end
 
-  qm_ecc_encode u_enq_encode (
-    .data  (enq_q_desc),
-    .check (enq_check)
-  );
-
-  assign enq_code = {enq_check, enq_q_desc} ^ {37'd0, enq_q_flip};
-  assign push_desc = {18'd0, push_q_next};
-
-  qm_ecc_encode u_push_encode (
-    .data  (push_desc),
-    .check (push_check)
-  );
-
-  assign push_code = {push_check, push_desc} ^ {37'd0, push_q_flip};
+  assign enq_data = enq_q_desc ^ {30'd0, enq_q_flip};
+  assign push_data = {18'd0, push_q_next} ^ {30'd0, push_q_flip};
 
   // init words
   assign init_next = init_wr_word + 11'd1;
@@ -183,21 +170,23 @@ module qm_crossbar (
       .clk            (clk),
       .buffer_clk     (buffer_clk),
       .srst_n         (srst_n),
-      .deq_early      (deq_rd_early),
+      .deq_bank       (deq_rd_bank[b]),
       .deq_valid      (deq_rd_valid),
-      .deq_cell       (deq_rd_cell),
+      .deq_cell       (deq_rd_cell[b]),
       .read_word      (bank_word[b]),
       .read_syndrome  (bank_syndrome[b]),
       .enq_valid      (enq_q_valid & (enq_q_cell[13:12] == 2'(b))),
       .enq_cell       (enq_q_cell[11:0]),
-      .enq_code       (enq_code),
+      .enq_data       (enq_data),
       .enq_flip       (enq_q_flip),
       .push_valid     (push_q_valid & (push_q_cell[13:12] == 2'(b))),
       .push_cell      (push_q_cell[11:0]),
-      .push_code      (push_code),
+      .push_data      (push_data),
       .push_flip      (push_q_flip),
       .enq_arriving   ({2{enq_wr_valid & (enq_wr_cell[13:12] == 2'(b))}} & {enq_wr_cell[11], ~enq_wr_cell[11]}),
       .push_arriving  ({2{push_valid & (push_cell[13:12] == 2'(b))}} & {push_cell[11], ~push_cell[11]}),
+      .enq_arriving_word  (enq_wr_cell[10:0]),
+      .push_arriving_word (push_cell[10:0]),
       .refill_req     (refill_req[b]),
       .refill_cell    (refill_cell[b][11:0]),
       .refill_grant   (refill_grant[b]),
@@ -216,14 +205,27 @@ module qm_crossbar (
     );
   end
 
-  // dequeue word, registered at the end of D3
+  // dequeue word, registered at the end of D3 through a one-hot pick of the macro read in D2
   always_ff @(posedge clk) begin
-    deq_macro_q <= deq_rd_cell[13:11];
+    for (int b = 0; b < 4; b++) begin
+      deq_pick_q[b] <= {2{deq_rd_bank[b]}} & {deq_rd_cell[b][11], ~deq_rd_cell[b][11]};
+    end
+  end
+
+  always_comb begin
+    deq_word = '0;
+    deq_syndrome = '0;
+    for (int b = 0; b < 4; b++) begin
+      for (int h = 0; h < 2; h++) begin
+        deq_word = deq_word | (bank_word[b][h] & {32{deq_pick_q[b][h]}});
+        deq_syndrome = deq_syndrome | (bank_syndrome[b][h] & {7{deq_pick_q[b][h]}});
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
-    deq_rd_word <= bank_word[deq_macro_q[2:1]][deq_macro_q[0]];
-    deq_rd_syndrome <= bank_syndrome[deq_macro_q[2:1]][deq_macro_q[0]];
+    deq_rd_word <= deq_word;
+    deq_rd_syndrome <= deq_syndrome;
   end
 
   // status
@@ -239,7 +241,7 @@ module qm_crossbar (
 
   always_ff @(posedge clk) begin
     if (srst_n) begin
-      assert (!deq_rd_valid || deq_rd_early);
+      assert (!deq_rd_valid || $onehot(deq_rd_bank));
     end
   end
 

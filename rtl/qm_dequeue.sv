@@ -23,10 +23,10 @@ module qm_dequeue
   input  logic [8:0]  enq_commit_queue,
   input  logic [14:0] enq_commit_count,
 
-  output logic        deq_rd_early,
+  output logic [3:0]  deq_rd_bank,
   output logic        deq_rd_valid,
-  output logic [13:0] deq_rd_cell,
-  input  logic [38:0] deq_rd_word,
+  output logic [11:0] deq_rd_cell [4],
+  input  logic [31:0] deq_rd_word,
   input  logic [6:0]  deq_rd_syndrome,
 
   output logic        deq_done_valid,
@@ -56,7 +56,8 @@ module qm_dequeue
 
   localparam int ANSWER_DEPTH = 8;
   localparam int ANSWER_COUNT_W = $clog2(ANSWER_DEPTH + 1);
-  localparam int ANSWER_W = 34;
+  localparam int ANSWER_W = 41;
+  localparam int OUT_W = 34;
 
   // room is read a cycle before the accept it allows, and that dequeue pushes its answer four cycles
   // later, so six pushes can still come after the read
@@ -77,6 +78,12 @@ module qm_dequeue
   logic [8:0]  d2_queue_q;
   logic        d2_ahead1_q;
   logic        d2_ahead2_q;
+  logic        d2_turn_ahead1_q;
+  logic        d2_turn_ahead2_q;
+  logic [3:0]  d2_head_pick_q [4];
+  logic [3:0]  d2_turn_pick_q;
+  logic [3:0]  d2_count_pick_q;
+  logic [3:0]  d2_copy_pick_q;
 
   logic [8:0]  d3_queue_q;
   logic        d3_ahead1_q;
@@ -85,9 +92,9 @@ module qm_dequeue
   logic [1:0]  d3_sublist_q;
   logic [13:0] d3_head_q;
   logic [1:0]  d3_turn_q;
-  logic [14:0] d3_enqueued_q;
+  logic [14:0] d3_occupancy_q;
   logic [14:0] d3_dequeued_q;
-  logic [14:0] d3_count_q;
+  logic [14:0] d3_count;
   logic        d3_mark_read_q;
   logic        d3_late_q;
   logic [14:0] d3_high_q;
@@ -134,7 +141,8 @@ module qm_dequeue
   logic [63:0] copy_wdata;
   logic [63:0] copy_wmask;
 
-  logic [63:0] record;
+  logic [13:0] bank_head [4];
+  logic [1:0]  record_turn;
   logic [1:0]  turn;
   logic [13:0] head;
   logic [15:0] count_lane;
@@ -145,12 +153,12 @@ module qm_dequeue
   logic [14:0] high;
   logic [14:0] offset;
 
-  logic [14:0] occupancy;
   logic        mark_before;
   logic        mark_after;
   logic        late3;
 
   logic [31:0] data;
+  logic [13:0] next;
   logic        corrected;
   logic        uncorrectable;
   logic        outside;
@@ -171,7 +179,12 @@ module qm_dequeue
   logic [ANSWER_COUNT_W-1:0] released_q;
   logic        load;
   logic        out_valid_q;
-  logic [ANSWER_W-1:0] out_q;
+  logic [OUT_W-1:0] out_q;
+  logic [31:0] answer_fixed;
+  logic [13:0] unused_answer_low;
+  logic        unused_answer_corr;
+  logic        unused_answer_unc;
+  logic [17:0] unused_head_high;
   logic [7:0]  order_distance;
   logic [ANSWER_W-1:0] unused_answer_next;
   logic [7:0]  unused_order_next;
@@ -213,7 +226,10 @@ module qm_dequeue
   for (genvar m = 0; m < 4; m++) begin : gen_head
     assign head_ren[m] = d1_valid_q & (d1_queue_q[8:7] == 2'(m));
 
-    qm_regfile_128x64 u_head_mem (
+    qm_regfile_128x64 #(
+      .FIELD_W (14),
+      .FIELDS  (4)
+    ) u_head_mem (
       .clk   (clk),
       .ren   (head_ren[m]),
       .raddr (d1_queue_q[6:0]),
@@ -225,7 +241,10 @@ module qm_dequeue
     );
   end
 
-  qm_regfile_128x64 u_deq_count_mem (
+  qm_regfile_128x64 #(
+    .FIELD_W (16),
+    .FIELDS  (4)
+  ) u_deq_count_mem (
     .clk   (clk),
     .ren   (d1_valid_q),
     .raddr (d1_queue_q[8:2]),
@@ -236,7 +255,10 @@ module qm_dequeue
     .wmask (count_wmask)
   );
 
-  qm_regfile_128x64 u_enq_copy_mem (
+  qm_regfile_128x64 #(
+    .FIELD_W (16),
+    .FIELDS  (4)
+  ) u_enq_copy_mem (
     .clk   (clk),
     .ren   (d1_valid_q),
     .raddr (d1_queue_q[8:2]),
@@ -247,28 +269,54 @@ module qm_dequeue
     .wmask (copy_wmask)
   );
 
-  // the same-queue compares for d2 forwarding are made here, so the loop sees registered selects
+  // the same-queue compares and the one-hot macro and lane selects of d2 are made here, so the loop
+  // sees registered selects only; each select group has its own copy to keep its fan-out low
   always_ff @(posedge gated_clk) begin
     d2_queue_q <= d1_queue_q;
     d2_ahead1_q <= d2_valid_q & (d1_queue_q == d2_queue_q);
     d2_ahead2_q <= d3_valid_q & (d1_queue_q == d3_queue_q);
+    d2_turn_ahead1_q <= d2_valid_q & (d1_queue_q == d2_queue_q);
+    d2_turn_ahead2_q <= d3_valid_q & (d1_queue_q == d3_queue_q);
+    for (int j = 0; j < 4; j++) begin
+      d2_head_pick_q[j] <= 4'b0001 << d1_queue_q[8:7];
+    end
+    d2_turn_pick_q <= 4'b0001 << d1_queue_q[8:7];
+    d2_count_pick_q <= 4'b0001 << d1_queue_q[1:0];
+    d2_copy_pick_q <= 4'b0001 << d1_queue_q[1:0];
   end
 
-  // d2 head select and bank read
-  assign record = head_rdata[d2_queue_q[8:7]];
-  assign turn = d2_ahead1_q ? d3_turn_q : (d2_ahead2_q ? d4_turn_q : record[REC_TURN_LSB +: 2]);
-  assign head = record[14*turn +: 14];
+  // d2 record fields; bank j is always sent head j, and the turn only picks the bank that reads
+  always_comb begin
+    record_turn = '0;
+    count_lane = '0;
+    copy_lane = '0;
+    for (int j = 0; j < 4; j++) begin
+      bank_head[j] = '0;
+      for (int m = 0; m < 4; m++) begin
+        bank_head[j] = bank_head[j] | (head_rdata[m][14*j +: 14] & {14{d2_head_pick_q[j][m]}});
+      end
+    end
+    for (int m = 0; m < 4; m++) begin
+      record_turn = record_turn | (head_rdata[m][REC_TURN_LSB +: 2] & {2{d2_turn_pick_q[m]}});
+      count_lane = count_lane | (count_rdata[16*m +: 16] & {16{d2_count_pick_q[m]}});
+      copy_lane = copy_lane | (copy_rdata[16*m +: 15] & {15{d2_copy_pick_q[m]}});
+    end
+  end
+
+  assign turn = d2_turn_ahead1_q ? d3_turn_q : (d2_turn_ahead2_q ? d4_turn_q : record_turn);
+  assign head = bank_head[turn];
 
   // d2 emptiness, counting the commits read in d1
-  assign count_lane = count_rdata[16*d2_queue_q[1:0] +: 16];
-  assign copy_lane = copy_rdata[16*d2_queue_q[1:0] +: 15];
-  assign dequeued = d2_ahead1_q ? d3_count_q : (d2_ahead2_q ? d4_count_q : count_lane[14:0]);
+  assign dequeued = d2_ahead1_q ? d3_count : (d2_ahead2_q ? d4_count_q : count_lane[14:0]);
   assign nonempty = copy_lane != dequeued;
 
-  // the early flag is a flop, so the crossbar can steer a macro before the emptiness compare settles
-  assign deq_rd_early = d2_valid_q;
+  // the bank flags steer the macros before the emptiness compare settles, which only gates the read
+  for (genvar j = 0; j < 4; j++) begin : gen_bank_read
+    assign deq_rd_bank[j] = d2_valid_q & (turn == 2'(j));
+    assign deq_rd_cell[j] = bank_head[j][11:0];
+  end
+
   assign deq_rd_valid = d2_valid_q & nonempty;
-  assign deq_rd_cell = head;
 
   assign late2 = enq_commit_valid & (enq_commit_queue == d2_queue_q);
   assign high = wm_high[d2_queue_q[8:7]];
@@ -282,24 +330,25 @@ module qm_dequeue
     d3_sublist_q <= turn;
     d3_head_q <= head;
     d3_turn_q <= nonempty ? turn + 2'd1 : turn;
-    d3_enqueued_q <= copy_lane;
+    d3_occupancy_q <= copy_lane - dequeued;
     d3_dequeued_q <= dequeued;
-    d3_count_q <= nonempty ? dequeued + 15'd1 : dequeued;
     d3_mark_read_q <= count_lane[15];
     d3_late_q <= late2;
     d3_high_q <= high;
     d3_low_q <= (high > offset) ? high - offset : 15'd0;
   end
 
+  // the dequeued count is incremented in d3, off the emptiness compare
+  assign d3_count = d3_dequeued_q + 15'(d3_nonempty_q);
+
   // d3 marking, with the mark state forwarded from d4 and from the write one cycle earlier
-  assign occupancy = d3_enqueued_q - d3_dequeued_q;
   assign mark_before = d3_ahead1_q ? d4_mark_q : (d3_ahead2_q ? d5_mark_q : d3_mark_read_q);
 
   always_comb begin
     mark_after = mark_before;
-    if (d3_nonempty_q && (occupancy >= d3_high_q)) begin
+    if (d3_nonempty_q && (d3_occupancy_q >= d3_high_q)) begin
       mark_after = 1'b1;
-    end else if (d3_nonempty_q && (occupancy < d3_low_q)) begin
+    end else if (d3_nonempty_q && (d3_occupancy_q < d3_low_q)) begin
       mark_after = 1'b0;
     end
   end
@@ -312,23 +361,26 @@ module qm_dequeue
     d4_sublist_q <= d3_sublist_q;
     d4_head_q <= d3_head_q;
     d4_turn_q <= d3_turn_q;
-    d4_count_q <= d3_count_q;
+    d4_count_q <= d3_count;
     d4_mark_q <= mark_after;
-    d4_last_q <= d3_enqueued_q == d3_count_q;
+    d4_last_q <= d3_occupancy_q == 15'(d3_nonempty_q);
     d4_late_q <= d3_late_q | late3;
     d5_mark_q <= d4_mark_q;
   end
 
-  // d4 correction and checks
+  // d4 correction of the next pointer and checks; the answer fields are corrected at the answer fifo's
+  // head, off the head write path
   qm_ecc_correct u_correct (
-    .word          (deq_rd_word),
+    .word          ({7'd0, deq_rd_word}),
     .syndrome      (deq_rd_syndrome),
     .data          (data),
     .corrected     (corrected),
     .uncorrectable (uncorrectable)
   );
 
-  assign outside = data[13:12] != d4_sublist_q;
+  assign next = data[13:0];
+  assign unused_head_high = data[31:14];
+  assign outside = next[13:12] != d4_sublist_q;
   assign fatal = d4_valid_q & d4_nonempty_q & (uncorrectable | outside);
   assign advance = d4_valid_q & d4_nonempty_q & !fatal;
   assign answered_empty = !advance;
@@ -348,7 +400,7 @@ module qm_dequeue
     assign head_wdata[m] = init_rec_we
         ? {6'b000000, initial_turn(init_queue), initial_cell(init_queue, 2'd3),
            initial_cell(init_queue, 2'd2), initial_cell(init_queue, 2'd1), initial_cell(init_queue, 2'd0)}
-        : {6'b000000, d4_turn_q, {4{data[13:0]}}};
+        : {6'b000000, d4_turn_q, {4{next}}};
   end
 
   assign count_wen = init_rec_we | advance;
@@ -400,11 +452,12 @@ module qm_dequeue
   assign fatal_cell = err_cell_q;
   assign empty_inc = empty_inc_q;
 
-  // answer fifo, with the response count of each answer in a fifo of its own
+  // answer fifo, with the response count of each answer in a fifo of its own; an answer holds the raw
+  // descriptor fields and their syndrome
   assign answer_push = d4_valid_q;
   assign answer_data = answered_empty
-      ? {1'b1, 33'd0}
-      : {1'b0, d4_mark_q, data[31:23], data[22:15], data[14], d4_head_q};
+      ? {1'b1, 40'd0}
+      : {1'b0, d4_mark_q, deq_rd_word[31:14], d4_head_q, deq_rd_syndrome};
 
   qm_fifo #(
     .WIDTH (ANSWER_W),
@@ -460,13 +513,23 @@ module qm_dequeue
       sent_q <= 1'b0;
     end else begin
       out_valid_q <= load | (out_valid_q & !deq_desc_ready);
-      sent_q <= out_valid_q & deq_desc_ready & !out_q[ANSWER_W-1];
+      sent_q <= out_valid_q & deq_desc_ready & !out_q[OUT_W-1];
     end
   end
 
+  qm_ecc_correct u_answer_correct (
+    .word          ({7'd0, answer_head[38:21], 14'd0}),
+    .syndrome      (answer_head[6:0]),
+    .data          (answer_fixed),
+    .corrected     (unused_answer_corr),
+    .uncorrectable (unused_answer_unc)
+  );
+
+  assign unused_answer_low = answer_fixed[13:0];
+
   always_ff @(posedge clk) begin
     if (load) begin
-      out_q <= answer_head;
+      out_q <= {answer_head[40:39], answer_fixed[31:14], answer_head[20:7]};
     end
   end
 

@@ -73,6 +73,14 @@ module qm_enqueue
   logic [7:0]  e2_bytes_q;
   logic [8:0]  e2_tag_q;
   logic        e2_forward_q;
+  logic        e2_forward_turn_q;
+  logic [3:0]  e2_tail_pick_q [4];
+  logic [3:0]  e2_turn_pick_q;
+  logic [3:0]  e2_count_pick_q;
+  logic [3:0]  e2_reserve_q [2];
+  logic [3:0]  e2_above_q [5];
+  logic        e2_open_inc_q;
+  logic        e2_open_dec_q;
 
   logic [8:0]  e3_queue_q;
   logic        e3_eop_q;
@@ -85,6 +93,7 @@ module qm_enqueue
   logic [1:0]  e3_turn_q;
   logic [1:0]  e3_state_q;
   logic [14:0] e3_count_q;
+  logic [14:0] e3_count;
 
   logic [3:0]  take_q;
   logic [3:0]  drop_q;
@@ -106,20 +115,26 @@ module qm_enqueue
   logic [63:0] count_wdata;
   logic [63:0] count_wmask;
 
-  logic [63:0] record;
+  logic [13:0] bank_tail [4];
+  logic [1:0]  record_turn;
+  logic [1:0]  record_state;
   logic [14:0] count_lane;
   logic [1:0]  turn;
   logic [1:0]  state;
   logic [14:0] count;
   logic [13:0] tail;
-  logic [12:0] free_now [4];
+  logic [12:0] free_before [4];
+  logic [13:0] free_margin [4];
   logic [3:0]  fits_reserve;
   logic [3:0]  fits_one;
   logic [3:0]  fits_two;
   logic [3:0]  others_fit;
+  logic [3:0]  admit_idle;
+  logic [3:0]  admit_open;
+  logic [3:0]  admit_bank;
+  logic [3:0]  truncate_bank;
   logic [11:0] window [4];
   logic        admit;
-  logic        truncate;
   logic [1:0]  state_next;
   logic        open_inc;
   logic        open_dec;
@@ -171,7 +186,10 @@ module qm_enqueue
   for (genvar m = 0; m < 4; m++) begin : gen_tail
     assign tail_ren[m] = e1_valid_q & (e1_queue_q[8:7] == 2'(m));
 
-    qm_regfile_128x64 u_tail_mem (
+    qm_regfile_128x64 #(
+      .FIELD_W (14),
+      .FIELDS  (4)
+    ) u_tail_mem (
       .clk   (clk),
       .ren   (tail_ren[m]),
       .raddr (e1_queue_q[6:0]),
@@ -183,7 +201,10 @@ module qm_enqueue
     );
   end
 
-  qm_regfile_128x64 u_enq_count_mem (
+  qm_regfile_128x64 #(
+    .FIELD_W (16),
+    .FIELDS  (4)
+  ) u_enq_count_mem (
     .clk   (clk),
     .ren   (e1_valid_q),
     .raddr (e1_queue_q[8:2]),
@@ -194,30 +215,88 @@ module qm_enqueue
     .wmask (count_wmask)
   );
 
+  // free cells of each bank against the reserve and the open packets, compared a cycle ahead for every
+  // take and open-packet change that the enqueue now in e2 can make
+  for (genvar b = 0; b < 4; b++) begin : gen_margin
+    assign free_before[b] = bank_free[b] - 13'(take_q[b]);
+    assign free_margin[b] = {1'b0, free_before[b]} - {4'd0, open_q};
+  end
+
   always_ff @(posedge gated_clk) begin
     e2_queue_q <= e1_queue_q;
     e2_eop_q <= e1_eop_q;
     e2_bytes_q <= e1_bytes_q;
     e2_tag_q <= e1_tag_q;
     e2_forward_q <= e2_valid_q & (e1_queue_q == e2_queue_q);
+    e2_forward_turn_q <= e2_valid_q & (e1_queue_q == e2_queue_q);
+    for (int b = 0; b < 4; b++) begin
+      e2_tail_pick_q[b] <= 4'b0001 << e1_queue_q[8:7];
+    end
+    e2_turn_pick_q <= 4'b0001 << e1_queue_q[8:7];
+    e2_count_pick_q <= 4'b0001 << e1_queue_q[1:0];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      e2_reserve_q[0][b] <= {1'b0, free_before[b]} > {1'b0, admit_reserve};
+      e2_reserve_q[1][b] <= {1'b0, free_before[b]} > {1'b0, admit_reserve} + 14'd1;
+      e2_above_q[0][b] <= !free_margin[b][13];
+      for (int k = 1; k < 5; k++) begin
+        e2_above_q[k][b] <= !free_margin[b][13] & (free_margin[b][12:0] > 13'(k - 1));
+      end
+    end
+    e2_open_inc_q <= e2_valid_q & open_inc;
+    e2_open_dec_q <= e2_valid_q & open_dec;
   end
 
   // e2 record, with turn, state and count forwarded from e3
-  assign record = tail_rdata[e2_queue_q[8:7]];
-  assign count_lane = count_rdata[16*e2_queue_q[1:0] +: 15];
-  assign turn = e2_forward_q ? e3_turn_q : record[REC_TURN_LSB +: 2];
-  assign state = e2_forward_q ? e3_state_q : record[REC_STATE_LSB +: 2];
-  assign count = e2_forward_q ? e3_count_q : count_lane;
-  assign tail = record[14*turn +: 14];
+  always_comb begin
+    record_turn = '0;
+    record_state = '0;
+    count_lane = '0;
+    for (int j = 0; j < 4; j++) begin
+      bank_tail[j] = '0;
+      for (int m = 0; m < 4; m++) begin
+        bank_tail[j] = bank_tail[j] | (tail_rdata[m][14*j +: 14] & {14{e2_tail_pick_q[j][m]}});
+      end
+    end
+    for (int m = 0; m < 4; m++) begin
+      record_turn = record_turn | (tail_rdata[m][REC_TURN_LSB +: 2] & {2{e2_turn_pick_q[m]}});
+      record_state = record_state | (tail_rdata[m][REC_STATE_LSB +: 2] & {2{e2_turn_pick_q[m]}});
+      count_lane = count_lane | (count_rdata[16*m +: 15] & {15{e2_count_pick_q[m]}});
+    end
+  end
 
-  // free cells per bank, less the take that the bank has not applied yet
-  for (genvar b = 0; b < 4; b++) begin : gen_bank
-    assign free_now[b] = bank_free[b] - 13'(take_q[b]);
-    assign fits_reserve[b] = free_now[b] > admit_reserve;
-    assign fits_one[b] = free_now[b] > 13'(open_q);
-    assign fits_two[b] = free_now[b] > 13'(open_q) + 13'd1;
-    assign window[b] = take_q[b] ? alloc_cell1[b] : alloc_cell0[b];
-    assign window_ok[b] = (alloc_count[b] >= 8'(RESERVE)) | (bank_free[b] <= 13'(alloc_count[b]));
+  assign turn = e2_forward_turn_q ? e3_turn_q : record_turn;
+  assign state = e2_forward_q ? e3_state_q : record_state;
+  assign count = e2_forward_q ? e3_count : count_lane;
+  assign tail = bank_tail[turn];
+
+  // fits of each bank after the take and the open-packet change of the enqueue ahead, which are flops now
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      fits_reserve[b] = take_q[b] ? e2_reserve_q[1][b] : e2_reserve_q[0][b];
+      case ({take_q[b], e2_open_inc_q, e2_open_dec_q})
+        3'b001: begin
+          fits_one[b] = e2_above_q[0][b];
+          fits_two[b] = e2_above_q[1][b];
+        end
+        3'b010, 3'b100: begin
+          fits_one[b] = e2_above_q[2][b];
+          fits_two[b] = e2_above_q[3][b];
+        end
+        3'b110: begin
+          fits_one[b] = e2_above_q[3][b];
+          fits_two[b] = e2_above_q[4][b];
+        end
+        default: begin
+          fits_one[b] = e2_above_q[1][b];
+          fits_two[b] = e2_above_q[2][b];
+        end
+      endcase
+      window[b] = take_q[b] ? alloc_cell1[b] : alloc_cell0[b];
+      window_ok[b] = (alloc_count[b] >= 8'(RESERVE)) | (bank_free[b] <= 13'(alloc_count[b]));
+    end
   end
 
   assign others_fit[0] = fits_one[1] & fits_one[2] & fits_one[3];
@@ -225,47 +304,36 @@ module qm_enqueue
   assign others_fit[2] = fits_one[0] & fits_one[1] & fits_one[3];
   assign others_fit[3] = fits_one[0] & fits_one[1] & fits_one[2];
 
-  // early packet discard
+  // early packet discard, decided for every bank before the turn is known
   always_comb begin
-    admit = 1'b0;
-    truncate = 1'b0;
+    for (int b = 0; b < 4; b++) begin
+      admit_idle[b] = e2_eop_q ? (fits_reserve[b] & fits_one[b]) : (fits_reserve[b] & fits_two[b] & others_fit[b]);
+      admit_open[b] = e2_eop_q | fits_one[b];
+      case (state)
+        PKT_IDLE: admit_bank[b] = admit_idle[b];
+        PKT_OPEN: admit_bank[b] = admit_open[b];
+        PKT_TRUNC: admit_bank[b] = e2_eop_q;
+        default: admit_bank[b] = 1'b0;
+      endcase
+      truncate_bank[b] = (state == PKT_OPEN) & !e2_eop_q & !fits_one[b];
+    end
+  end
+
+  assign admit = admit_bank[turn];
+
+  always_comb begin
     state_next = state;
     open_inc = 1'b0;
     open_dec = 1'b0;
-    case (state)
-      PKT_IDLE: begin
-        if (e2_eop_q) begin
-          admit = fits_reserve[turn] & fits_one[turn];
-        end else begin
-          admit = fits_reserve[turn] & fits_two[turn] & others_fit[turn];
-          state_next = admit ? PKT_OPEN : PKT_REJECT;
-          open_inc = admit;
-        end
-      end
-      PKT_OPEN: begin
-        if (e2_eop_q) begin
-          admit = 1'b1;
-          state_next = PKT_IDLE;
-          open_dec = 1'b1;
-        end else begin
-          admit = fits_one[turn];
-          truncate = !admit;
-          state_next = admit ? PKT_OPEN : PKT_TRUNC;
-        end
-      end
-      PKT_TRUNC: begin
-        if (e2_eop_q) begin
-          admit = 1'b1;
-          state_next = PKT_IDLE;
-          open_dec = 1'b1;
-        end
-      end
-      default: begin
-        if (e2_eop_q) begin
-          state_next = PKT_IDLE;
-        end
-      end
-    endcase
+    if (e2_eop_q) begin
+      state_next = PKT_IDLE;
+      open_dec = (state == PKT_OPEN) | (state == PKT_TRUNC);
+    end else if (state == PKT_IDLE) begin
+      state_next = admit ? PKT_OPEN : PKT_REJECT;
+      open_inc = admit;
+    end else if (state == PKT_OPEN) begin
+      state_next = admit ? PKT_OPEN : PKT_TRUNC;
+    end
   end
 
   assign turn_bank = 4'b0001 << turn;
@@ -288,9 +356,9 @@ module qm_enqueue
       drop_q <= '0;
       trunc_q <= '0;
     end else begin
-      take_q <= (e2_valid_q & admit) ? turn_bank : 4'b0000;
-      drop_q <= (e2_valid_q & !admit) ? turn_bank : 4'b0000;
-      trunc_q <= (e2_valid_q & truncate) ? turn_bank : 4'b0000;
+      take_q <= {4{e2_valid_q}} & turn_bank & admit_bank;
+      drop_q <= {4{e2_valid_q}} & turn_bank & ~admit_bank;
+      trunc_q <= {4{e2_valid_q}} & turn_bank & truncate_bank;
     end
   end
 
@@ -305,8 +373,11 @@ module qm_enqueue
     e3_next_q <= {turn, window[turn]};
     e3_turn_q <= admit ? turn + 2'd1 : turn;
     e3_state_q <= state_next;
-    e3_count_q <= admit ? count + 15'd1 : count;
+    e3_count_q <= count;
   end
+
+  // the count is incremented here rather than in e2, to keep the admit decision off its carry chain
+  assign e3_count = e3_count_q + 15'(e3_admit_q);
 
   // e3 record and count writes, or the initial records
   assign tail_waddr = init_rec_we ? init_rec_addr : e3_queue_q[6:0];
@@ -328,7 +399,7 @@ module qm_enqueue
 
   assign count_wen = init_rec_we | (e3_valid_q & e3_admit_q);
   assign count_waddr = init_rec_we ? init_rec_addr : e3_queue_q[8:2];
-  assign count_wdata = init_rec_we ? 64'd0 : {4{1'b0, e3_count_q}};
+  assign count_wdata = init_rec_we ? 64'd0 : {4{1'b0, e3_count}};
   assign count_wmask = init_rec_we ? {64{1'b1}} : (64'hFFFF << (16*e3_queue_q[1:0]));
 
   // posted descriptor write to the old tail
@@ -338,7 +409,7 @@ module qm_enqueue
 
   assign enq_commit_valid = e3_valid_q & e3_admit_q;
   assign enq_commit_queue = e3_queue_q;
-  assign enq_commit_count = e3_count_q;
+  assign enq_commit_count = e3_count;
 
   assign alloc_take = take_q;
   assign drop_inc = drop_q;
@@ -350,8 +421,9 @@ module qm_enqueue
   assign response_pop = response_valid & enq_addr_ready;
 
   qm_fifo #(
-    .WIDTH (15),
-    .DEPTH (RESPONSE_DEPTH)
+    .WIDTH    (15),
+    .DEPTH    (RESPONSE_DEPTH),
+    .HEAD_REG (1'b1)
   ) u_response_fifo (
     .clk        (clk),
     .srst_n     (srst_n),

@@ -160,7 +160,6 @@ module qm_free_manager #(
     logic [STORE_W-1:0]   store_read;
     logic [STORE_W-1:0]   store_write;
     logic [STORE_W-1:0]   store_write_b;
-    logic [7:0]           store_count;
     logic                 store_busy;
     logic [11:0]          store_in0;
     logic [1:0]           store_in_count;
@@ -207,8 +206,9 @@ module qm_free_manager #(
     assign arrival_count = 2'(arrive_a) + 2'(arrive_r);
     assign arrival0 = arrive_a ? cell_a : cell_r;
 
-    // the two oldest cells sit in the window, and the storage holds cells only while the window is full
-    assign store_busy = (store_count != '0);
+    // the two oldest cells sit in the window, and the storage holds cells only while the window is full,
+    // so it holds any exactly when the fifo holds more than two
+    assign store_busy = (total > 8'd2);
     assign kept = 2'(win_valid[0]) + 2'(win_valid[1]) - 2'(take);
 
     always_comb begin
@@ -277,7 +277,6 @@ module qm_free_manager #(
         win_valid <= 2'b00;
         store_read <= '0;
         store_write <= '0;
-        store_count <= '0;
         total <= '0;
         occupancy <= FULL;
         free_count <= rebuild_start ? BANK_CELLS : 13'd0;
@@ -289,7 +288,6 @@ module qm_free_manager #(
         end else if (store_in_count == 2'd1) begin
           store_write <= store_write_b;
         end
-        store_count <= store_count + 8'(store_in_count) - 8'(store_out);
         total <= total + 8'(arrival_count) - 8'(take);
         occupancy <= occupancy_base + 8'(grant);
         free_count <= free_count + 13'(to_bank) - 13'(take);
@@ -313,7 +311,14 @@ module qm_free_manager #(
         end
         length_next[h] = length[h] - 12'(grant_half[h]) + 12'(push_half[h]);
         busy_next[h] = (busy[h] & ~(result & (oldest == 1'(h)))) | grant_half[h];
-        avail[h] = (length_next[h] != '0) & ~busy_next[h];
+        // the list is non-empty after this cycle, decided without waiting for length_next
+        if (push_half[h] & ~grant_half[h]) begin
+          avail[h] = ~busy_next[h];
+        end else if (grant_half[h] & ~push_half[h]) begin
+          avail[h] = (length[h] != 12'd1) & ~busy_next[h];
+        end else begin
+          avail[h] = (length[h] != 12'd0) & ~busy_next[h];
+        end
       end
     end
 

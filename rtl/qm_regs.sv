@@ -59,7 +59,9 @@ module qm_regs
         || (group == REG_FREE_COUNT[11:4]));
   endfunction
 
-  logic        live_q;
+  logic        aw_ready_q;
+  logic        w_ready_q;
+  logic        ar_ready_q;
   logic        aw_full_q;
   logic [11:0] aw_addr_q;
   logic        w_full_q;
@@ -83,10 +85,10 @@ module qm_regs
   logic        read_now;
   logic [31:0] read_value;
 
-  // live_q rises one edge after srst_n, so no transfer is taken on the edge that leaves reset
-  assign axi_awready = arst_n & live_q & ~aw_full_q;
-  assign axi_wready = arst_n & live_q & ~w_full_q;
-  assign axi_arready = arst_n & live_q & ~ar_full_q;
+  // the ready flops rise one edge after srst_n, so no transfer is taken on the edge that leaves reset
+  assign axi_awready = arst_n & aw_ready_q;
+  assign axi_wready = arst_n & w_ready_q;
+  assign axi_arready = arst_n & ar_ready_q;
   assign axi_bvalid = arst_n & b_valid_q;
   assign axi_rvalid = arst_n & r_valid_q;
   assign axi_bresp = b_resp_q;
@@ -105,13 +107,15 @@ module qm_regs
   // write channel, one write at a time
   always_ff @(posedge clk) begin
     if (!srst_n) begin
-      live_q <= 1'b0;
+      aw_ready_q <= 1'b0;
+      w_ready_q <= 1'b0;
       aw_full_q <= 1'b0;
       w_full_q <= 1'b0;
       b_valid_q <= 1'b0;
       b_resp_q <= AXI_OKAY;
     end else begin
-      live_q <= 1'b1;
+      aw_ready_q <= ~aw_take & ~(aw_full_q & ~b_take);
+      w_ready_q <= ~w_take & ~(w_full_q & ~b_take);
       if (aw_take) begin
         aw_full_q <= 1'b1;
       end else if (b_take) begin
@@ -214,10 +218,12 @@ module qm_regs
   // read channel, one read at a time
   always_ff @(posedge clk) begin
     if (!srst_n) begin
+      ar_ready_q <= 1'b0;
       ar_full_q <= 1'b0;
       r_valid_q <= 1'b0;
       r_resp_q <= AXI_OKAY;
     end else begin
+      ar_ready_q <= ~ar_take & ~(ar_full_q & ~r_take);
       if (ar_take) begin
         ar_full_q <= 1'b1;
       end else if (r_take) begin

@@ -134,8 +134,9 @@ module qm_status (
   end
 
   qm_fifo #(
-    .WIDTH (21),
-    .DEPTH (EVENT_DEPTH)
+    .WIDTH    (21),
+    .DEPTH    (EVENT_DEPTH),
+    .HEAD_REG (1'b1)
   ) u_event_fifo (
     .clk        (clk),
     .srst_n     (srst_n),

@@ -85,10 +85,10 @@ module queue_manager #(
   logic        enq_idle;
 
   // dequeue to crossbar, status and control
-  logic        deq_rd_early;
+  logic [3:0]  deq_rd_bank;
   logic        deq_rd_valid;
-  logic [13:0] deq_rd_cell;
-  logic [38:0] deq_rd_word;
+  logic [11:0] deq_rd_cell [4];
+  logic [31:0] deq_rd_word;
   logic [6:0]  deq_rd_syndrome;
   logic        deq_done_valid;
   logic [8:0]  deq_done_queue;
@@ -240,7 +240,7 @@ module queue_manager #(
     .enq_commit_valid (enq_commit_valid),
     .enq_commit_queue (enq_commit_queue),
     .enq_commit_count (enq_commit_count),
-    .deq_rd_early     (deq_rd_early),
+    .deq_rd_bank      (deq_rd_bank),
     .deq_rd_valid     (deq_rd_valid),
     .deq_rd_cell      (deq_rd_cell),
     .deq_rd_word      (deq_rd_word),
@@ -293,7 +293,7 @@ module queue_manager #(
     .enq_wr_valid    (enq_wr_valid),
     .enq_wr_cell     (enq_wr_cell),
     .enq_wr_desc     (enq_wr_desc),
-    .deq_rd_early    (deq_rd_early),
+    .deq_rd_bank     (deq_rd_bank),
     .deq_rd_valid    (deq_rd_valid),
     .deq_rd_cell     (deq_rd_cell),
     .deq_rd_word     (deq_rd_word),
