@@ -307,7 +307,7 @@ Events
 Each queue is active or inactive. An admitted enqueue that finds its queue inactive makes it
 active and sends a non-empty event. A dequeue that returns a cell makes its queue inactive and
 sends an empty event when no cell remains, counting every admitted enqueue of the queue accepted up
-to cycle d + 1. A dequeue answered empty sends no event. Per queue, events therefore alternate
+to cycle d + 2. A dequeue answered empty sends no event. Per queue, events therefore alternate
 between non-empty and empty, beginning with non-empty after initialisation, and when traffic stops
 the last event of each queue tells whether it holds cells.
 
