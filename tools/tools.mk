@@ -18,12 +18,15 @@ SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/queue_manager.v
 SYNTH_SDC = constraints/func.sdc
 SYNTH_STAGES = $(SYNTH_DIR)/stages
+SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
+SYNTH_SETTINGS = BYPASS_DEPTH=$(BYPASS_DEPTH)
 
-.PHONY: synth equiv-synth
+.PHONY: synth equiv-synth tools
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
+# the stamp's rule is the flow's, which reruns a stage on a change of content
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_STAGES)
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_TOP=queue_manager SYNTH_OUT=$(SYNTH_DIR) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) \
@@ -33,7 +36,14 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
 
 # equivalence: $(EQUIV_RUN) NETLIST FOLDER proves the netlist against the RTL, with scan_en held at 0
 # and the scan outputs left out; it exits 0 only on a proof
-EQUIV_RUN = python3 tools/equiv.py --stages $(SYNTH_STAGES) --threads $(THREADS) --depth $(BYPASS_DEPTH)
+EQUIV_WALL ?= 900
+EQUIV_RUN = python3 tools/equiv.py --stages $(SYNTH_STAGES) --threads $(THREADS) --depth $(BYPASS_DEPTH) --wall $(EQUIV_WALL)
 
 equiv-synth: $(SYNTH_NETLIST)
 	$(EQUIV_RUN) $(SYNTH_NETLIST) $(SYNTH_DIR)/equiv
+
+tools:
+	@for tool in $(SYNTH) laypnr $(SIM) $(EQUIV); do \
+	  command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
+	  echo "$$tool: $$($$tool --version 2>&1 | head -1)"; \
+	done
