@@ -152,6 +152,7 @@ foreach {name x y orientation} $placements {
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
   [$block findInst $name] setPlacementStatus FIRM
 }
+check_macros
 
 # rows stop short of every macro; the global placer leaves a band in front of each pin
 # edge free for the hold cells of the macro inputs, about five delay cells an input,

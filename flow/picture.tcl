@@ -6,7 +6,11 @@ foreach lef $lef_files {
 read_def $::env(PICTURE_DEF)
 
 # cells, macros, blockages and pins; the supply grid, taps and names would hide them
-save_image -resolution 0.25 \
+set resolution 0.25
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \

@@ -71,8 +71,34 @@ puts $summary "cells $cells"
 puts $summary [format "slvt_pct %.1f" [expr {100.0 * [dict get $counts SL] / $cells}]]
 close $summary
 
+# legal macros, every supply pin on its net, both grids whole from the pins to every cell
+check_macros
+set supplies [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
+set supply_pins 0
+set floating {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [$iterm getSigType]
+    if {![dict exists $supplies $type]} {
+      continue
+    }
+    incr supply_pins
+    if {[$iterm getNet] ne [dict get $supplies $type]} {
+      lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $floating] > 0} {
+  error "[llength $floating] of $supply_pins supply pins off VDD and VSS: [lrange $floating 0 9]"
+}
+puts "supply: $supply_pins pins, all on VDD and VSS"
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $build/place/grid_$net.rpt
+}
+
 save_stage place
 write_def $build/place/$design.def
+write_verilog -remove_cells [list $tap_master] $build/place/$design.v
 
 # static drop at the typical supply, fed at the bumps on M9: macros at their full-rate
 # power, the rest of the power budget spread over the cells by area

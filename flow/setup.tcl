@@ -31,10 +31,57 @@ proc read_stage {stage} {
 }
 
 proc read_timing_setup {} {
-  read_sdc $::env(SDC)
+  # a constraint that matches nothing is only a warning to the reader, so every warning
+  # of the read stops the stage
+  tee -variable sdc_log [list read_sdc $::env(SDC)]
+  set warnings [regexp -all -inline -line {^\[WARNING [A-Z]+-\d+\].*$} $sdc_log]
+  if {[llength $warnings] > 0} {
+    error "$::env(SDC) reads with warnings:\n[join $warnings \n]"
+  }
   source $::platform/setRC.tcl
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+}
+
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set faults {}
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    if {![$inst isPlaced]} {
+      lappend faults "$name is not placed"
+      continue
+    }
+    set box [$inst getBBox]
+    set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name reaches outside the core"
+    }
+    foreach edge $edges {
+      if {$edge % $grid != 0} {
+        lappend faults "$name is off the manufacturing grid"
+        break
+      }
+    }
+    foreach {other other_edges} $boxes {
+      lassign $other_edges x0 y0 x1 y1
+      if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+        lappend faults "$name overlaps $other"
+      }
+    }
+    lappend boxes $name $edges
+  }
+  if {[llength $faults] > 0} {
+    error "illegal macros:\n[join $faults \n]"
+  }
+  puts "macros: [expr {[llength $boxes] / 2}] inside the core, apart and on the manufacturing grid"
 }
 
 proc save_stage {stage} {

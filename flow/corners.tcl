@@ -1,0 +1,71 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+# fast corner, 0.77 V 0 C, beside the slow one of the setup; the SRAM views are typical
+# only and serve both, under the derates of the constraints
+set slow_libraries {}
+set fast_libraries {}
+foreach flavour {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    lappend slow_libraries [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_2*.lib*] 0]
+    set fast [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_FF_nldm_2*.lib*]] 0]
+    read_liberty $fast
+    lappend fast_libraries $fast
+  }
+}
+set macro_libraries [list $platform/lib/NLDM/fakeram7_2048x39.lib $platform/lib/NLDM/fakeregfile_128x64.lib]
+define_scene slow -liberty [concat $slow_libraries $macro_libraries]
+define_scene fast -liberty [concat $fast_libraries $macro_libraries]
+
+# the tree is estimated on M5, which has about a third of the platform's clock resistance
+proc read_clocked_timing {} {
+  set ::clock_tree_built 1
+  read_timing_setup
+  set_propagated_clock [all_clocks]
+  set_wire_rc -clock -layer M5
+}
+
+# slack of the dequeue loop through each next-pointer macro: into its address and enables
+# from the head records (D2), and from its read data onwards (D3)
+proc report_loop_slack {file} {
+  set heads [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64" *head_mem*]
+  set out [open $file w]
+  puts $out [format "%-48s %10s %10s %10s %10s" macro d2_ps d3_ps loop_ps hold_ps]
+  set worst_loop 1e9
+  foreach ram [lsort [lmap cell [get_cells -hierarchical -filter "ref_name == fakeram7_2048x39"] {get_full_name $cell}]] {
+    set inputs [get_pins -of_objects [get_cells $ram] -filter "direction == input && name != clk"]
+    set d2 [path_slack [find_timing_paths -path_delay max -from $heads -to $inputs -scenes slow -sort_by_slack]]
+    set d3 [path_slack [find_timing_paths -path_delay max -from [get_cells $ram] -scenes slow -sort_by_slack]]
+    set hold [path_slack [find_timing_paths -path_delay min -to $inputs -scenes fast -sort_by_slack]]
+    set loop [expr {min($d2, $d3)}]
+    set worst_loop [expr {min($worst_loop, $loop)}]
+    puts $out [format "%-48s %10.1f %10.1f %10.1f %10.1f" $ram $d2 $d3 $loop $hold]
+  }
+  close $out
+  return $worst_loop
+}
+
+proc path_slack {paths} {
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [sta::time_sta_ui [[lindex $paths 0] slack]]
+}
+
+# worst setup at the slow corner and hold at the fast one, into the stage's summary
+proc write_summary {stage} {
+  set summary [open $::build/$stage/summary.txt w]
+  foreach {name side scene} {setup max slow hold min fast} {
+    set paths [find_timing_paths -path_delay $side -scenes $scene -sort_by_slack]
+    puts $summary [format "%s_wns_ps %.1f" $name [path_slack $paths]]
+    puts $summary [format "%s_tns_ps %.1f" $name [total_negative $side $scene]]
+  }
+  close $summary
+}
+
+proc total_negative {side scene} {
+  set total 0.0
+  foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set total [expr {$total + [sta::time_sta_ui [$path slack]]}]
+  }
+  return $total
+}
