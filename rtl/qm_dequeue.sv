@@ -22,6 +22,7 @@ module qm_dequeue
   input  logic        enq_commit_valid,
   input  logic [8:0]  enq_commit_queue,
   input  logic [14:0] enq_commit_count,
+  input  logic [511:0] active_map,
 
   output logic [3:0]  deq_rd_bank,
   output logic        deq_rd_valid,
@@ -74,8 +75,12 @@ module qm_dequeue
   logic        d4_valid_q;
 
   logic [8:0]  d1_queue_q;
+  logic        commit_prev_valid_q;
+  logic [8:0]  commit_prev_queue_q;
+  logic        maybe_nonempty;
 
   logic [8:0]  d2_queue_q;
+  logic        d2_maybe_q;
   logic        d2_ahead1_q;
   logic        d2_ahead2_q;
   logic        d2_turn_ahead1_q;
@@ -269,10 +274,32 @@ module qm_dequeue
     .wmask (copy_wmask)
   );
 
+  // commits not yet in the active map
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      commit_prev_valid_q <= 1'b0;
+    end else begin
+      commit_prev_valid_q <= enq_commit_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    commit_prev_queue_q <= enq_commit_queue;
+  end
+
+  // the map shows the commits up to d - 1 at this lookup, so those of d and d + 1 are added. A clear
+  // bit means that the last empty report found no cell with every commit up to its own cycle counted
+  // and that no commit has come since. An empty answer never clears a bit, so a dequeue that the d2
+  // compare finds non-empty always has the prediction set.
+  assign maybe_nonempty = active_map[d1_queue_q]
+      | (commit_prev_valid_q & (commit_prev_queue_q == d1_queue_q))
+      | (enq_commit_valid & (enq_commit_queue == d1_queue_q));
+
   // the same-queue compares and the one-hot macro and lane selects of d2 are made here, so the loop
   // sees registered selects only; each select group has its own copy to keep its fan-out low
   always_ff @(posedge gated_clk) begin
     d2_queue_q <= d1_queue_q;
+    d2_maybe_q <= maybe_nonempty;
     d2_ahead1_q <= d2_valid_q & (d1_queue_q == d2_queue_q);
     d2_ahead2_q <= d3_valid_q & (d1_queue_q == d3_queue_q);
     d2_turn_ahead1_q <= d2_valid_q & (d1_queue_q == d2_queue_q);
@@ -310,9 +337,10 @@ module qm_dequeue
   assign dequeued = d2_ahead1_q ? d3_count : (d2_ahead2_q ? d4_count_q : count_lane[14:0]);
   assign nonempty = copy_lane != dequeued;
 
-  // the bank flags steer the macros before the emptiness compare settles, which only gates the read
+  // the bank flags steer the macros before the emptiness compare settles, which only gates the read,
+  // so they take the registered prediction instead
   for (genvar j = 0; j < 4; j++) begin : gen_bank_read
-    assign deq_rd_bank[j] = d2_valid_q & (turn == 2'(j));
+    assign deq_rd_bank[j] = d2_valid_q & d2_maybe_q & (turn == 2'(j));
     assign deq_rd_cell[j] = bank_head[j][11:0];
   end
 
@@ -563,5 +591,12 @@ module qm_dequeue
   end
 
   assign deq_idle = idle_q;
+
+  // a read only under the prediction
+  always_ff @(posedge clk) begin
+    if (srst_n) begin
+      assert (!deq_rd_valid || d2_maybe_q);
+    end
+  end
 
 endmodule

@@ -13,6 +13,8 @@ module qm_status (
   output logic [17:0] deq_evt_queue,
   output logic [1:0]  deq_evt_nonempty,
 
+  output logic [511:0] active_map,
+
   output logic        evt_room_enq,
   output logic        evt_room_deq,
 
@@ -107,6 +109,8 @@ module qm_status (
       end
     end
   end
+
+  assign active_map = active_q;
 
   // event pairs, the dequeue's first
   always_comb begin

@@ -106,6 +106,7 @@ module queue_manager #(
   // status
   logic        evt_room_enq;
   logic        evt_room_deq;
+  logic [511:0] active_map;
   logic        flush_start;
   logic        flush_done;
   logic        status_idle;
@@ -240,6 +241,7 @@ module queue_manager #(
     .enq_commit_valid (enq_commit_valid),
     .enq_commit_queue (enq_commit_queue),
     .enq_commit_count (enq_commit_count),
+    .active_map       (active_map),
     .deq_rd_bank      (deq_rd_bank),
     .deq_rd_valid     (deq_rd_valid),
     .deq_rd_cell      (deq_rd_cell),
@@ -279,6 +281,7 @@ module queue_manager #(
     .deq_evt_ready    (deq_evt_ready),
     .deq_evt_queue    (deq_evt_queue),
     .deq_evt_nonempty (deq_evt_nonempty),
+    .active_map       (active_map),
     .evt_room_enq     (evt_room_enq),
     .evt_room_deq     (evt_room_deq),
     .flush_start      (flush_start),
