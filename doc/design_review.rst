@@ -4,8 +4,9 @@ Design review
 The plan was worked through case by case against the requirements, and its budgets were
 recomputed. The table keeps every fault that was shown, with its failing case, and the fix that
 the specification now carries. Rows 1 to 15 come from the review of the plan, and rows 16 to 21
-from a second review of the fixed plan. Testbench runs are named by their ``test=`` argument, and
-``make model`` runs the protocol models.
+from a second review of the fixed plan. For rows 16 to 21 the last column gives the status of the
+design as built. Testbench runs are named by their ``test=`` argument, and ``make model`` runs the
+protocol models.
 
 .. list-table::
    :header-rows: 1
@@ -23,8 +24,9 @@ from a second review of the fixed plan. Testbench runs are named by their ``test
      - serious
      - Both turns of queue q start at (q[1:0] + q[8:7]) mod 4, and pre-allocated and free cells
        alternate between the bank's two macros.
-     - ``test=uniform`` (one and two cells a queue, ``BYPASS_DEPTH`` 32, 20,000 cycles),
-       reference model
+     - ``test=workload`` (round-robin over 512 queues with one and then two cells a queue,
+       ``BYPASS_DEPTH`` 32, over 20,000 cycles), ``test=directed`` (turn and cell spreading after
+       init), reference model
    * - 2
      - Dequeues reading one macro every cycle fill its posted-write buffer, and the three enqueues
        already in E0 to E2 then write into a full buffer. Refill reads were not checked against
@@ -32,7 +34,9 @@ from a second review of the fixed plan. Testbench runs are named by their ``test
      - serious
      - The buffer keeps a reserve for every write still in flight, ``enq_ready`` and
        ``free_ready`` drop while it is short, and refill reads match the buffer too.
-     - ``test=collide`` with the full-buffer assertion, ``make model`` (buffer depth 2)
+     - ``test=directed`` (dequeue reads on bank 0 macro A every cycle while enqueues post to it,
+       with the RTL's assertion that a full buffer is never written), ``make model`` (buffer
+       depth 2)
    * - 3
      - One cell in queue 5, then dequeue, dequeue, enqueue, dequeue. The empty dequeue moved the
        turn, so the last one reads a pre-allocated tail and strands the new cell.
@@ -46,7 +50,7 @@ from a second review of the fixed plan. Testbench runs are named by their ``test
      - serious
      - Each two-port wrapper merges the written bits into the read data, and the macro model
        returns X for an unmerged read.
-     - ``test=single`` with that macro model, ``make model``
+     - ``test=onequeue`` and ``test=onequeue_rate`` with that macro model, ``make model``
    * - 5
      - An init command in mid-traffic links a cell free that the buffer still holds, and its
        later free gives it two owners. Responses in the output FIFOs are lost.
@@ -127,38 +131,46 @@ from a second review of the fixed plan. Testbench runs are named by their ``test
        empty just after an enqueue found it still active.
      - serious
      - Emptiness counts only enqueues committed by d+1 (accepted by d-2). The empty event uses the
-       full occupancy, with every enqueue committed up to the report.
-     - ``test=collide`` (enqueue and dequeue of one queue at every offset), ``make model``,
-       reference model
+       full occupancy, with every enqueue accepted up to d+2.
+     - Fixed as built. ``test=directed`` (a dequeue racing an enqueue at offsets -4 to 4) and
+       ``test=nearempty`` (two dequeues around an enqueue) pass, ``make model``, reference model
+       (empty event at every offset)
    * - 17
      - A response held back by ``enq_addr_ready`` let the cell's dequeue answer leave first, so the
        buffer read a cell before writing it.
      - serious
      - An answer is shown only after every response pushed before it has been taken.
-     - ``test=collide`` with ``enq_addr_ready`` held low, ``test=latency``, ``make model``
+     - Fixed as built. ``test=directed`` (answer held while the write address is held) and
+       ``test=latency`` (response by c+4, answer by d+7) pass, ``make model``
    * - 18
      - A packet that lost a middle cell then had its end of packet dropped too, so it never ended.
      - serious
      - Every bank keeps as many free cells as there are open packets, so an admitted packet's last
        cell is always admitted (state TRUNC).
-     - ``test=directed``, ``test=random``, reference model
+     - Fixed as built. ``test=fullbuffer`` (truncated packets arrive with their end cell) and
+       ``test=random`` pass, reference model
    * - 19
      - An asynchronously asserted register reset changed settings and status in the middle of a
        core cycle.
      - serious
      - Every register resets synchronously from the synchronizer's extra flop, and only port
        readies use the asynchronous form.
-     - ``test=resets`` (each reset alone in mid-traffic and an access right after it)
+     - Fixed as built. ``test=resets`` (each reset alone in mid-traffic and an access right after
+       it) passes
    * - 20
      - Repeated empty dequeues still read the bank with top priority, so a scheduler polling an
        empty queue starved the posted writes and closed ``enq_ready``.
      - serious
-     - An empty dequeue issues no bank read.
-     - ``test=directed``, ``test=random``, ``make model``
+     - An empty dequeue issues no bank read, and only a dequeue whose queue may hold a cell steers
+       a macro.
+     - Fixed as built. The repeated empty dequeues of ``test=directed`` leave enqueues at full rate
+       and pass, ``make model``. The few empty dequeues within five cycles after a queue's last
+       cell still hold a macro for a cycle each.
    * - 21
      - Holding ``enq_ready`` low until every bank could supply a cell stalled all queues when one
        bank ran dry, so the specified drop never happened.
      - serious
      - ``enq_ready`` waits only for a bank that still has cells on its lists, and a dry bank
        drops by the admission rule.
-     - ``test=random`` with a full buffer, ``test=workload``, ``make model``
+     - Fixed as built. ``test=fullbuffer`` (banks run dry, one bank held full) and
+       ``test=workload`` pass, ``make model``

@@ -1,9 +1,10 @@
 Integration notes
 =================
 
-The queue manager is one flat block of 300 x 215 um with its macros inside. It sits between the
-buffer block, whose write side faces its west edge and whose read side faces its south edge, and
-the egress scheduler at its east edge. Port behaviour is specified in *Interface*.
+The queue manager is one flat block with its macros inside. Its outline follows the netlist until
+RTL freeze, and its core is 306.6 x 219.2 um at present. It sits between the buffer block, whose
+write side faces its west edge and whose read side faces its south edge, and the egress scheduler
+at its east edge. Port behaviour is specified in *Interface*.
 
 Clocks
 ------
@@ -65,7 +66,7 @@ below. The top's drop down to those positions adds to it and belongs to the top'
 chip's limit. Each rail has a bump every 50 um in a square grid over the block, and the two grids
 are offset by half a pitch in both directions. Each bump lands on an M9 strap of its own rail,
 which gives a 4 um wide landing, and the static IR analysis feeds the rail at these points.
-Coordinates are in um from the lower-left corner of the 300 x 215 um core.
+Coordinates are in um from the lower-left corner of the core.
 
 .. list-table::
    :header-rows: 1

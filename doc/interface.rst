@@ -357,7 +357,10 @@ Order where requests meet
    * - drops
      - Queues interact only through F and P. The order of drops follows acceptance order.
    * - repeated empty dequeues
-     - No memory access and no state change, so they never delay posted writes or enqueues.
+     - No memory access and no state change. A dequeue accepted six or more cycles after the one
+       that took the queue's last cell does not even reserve its macro, so a stream of them never
+       delays posted writes or enqueues. One accepted within those five cycles can take its
+       macro's cycle from a posted write or a refill read.
    * - init command and traffic
      - See Initialisation.
    * - an error and the dequeues behind it

@@ -111,11 +111,15 @@ Memories
 Every macro sits behind a wrapper (``qm_sram_2048x39``, ``qm_regfile_128x64``). Record and count
 writes use the bit mask, so a write-back changes only the fields it moved. The kit does not say
 what a two-port macro returns when a word is read and written at the same edge. The wrapper
-therefore compares the addresses and merges the written bits into the read data, and the project's
-simulation model of the macro returns X for an unmerged read. Read data of the 2048x39 is defined
-only in the cycle after the read and is captured there. The enqueue pipeline writes the enqueued
-count and its copy with the same value in the same cycle, so the dequeue pipeline has a read port
-of its own.
+therefore compares the addresses and merges the written data into the read data, and the
+project's simulation model of the macro returns X for an unmerged read. The merge works per field.
+The low ``FIELDS`` x ``FIELD_W`` bits are fields that are always written whole, and with one value
+when a write can meet a read, so the wrapper keeps one mask bit a field and one field of data, and
+the bits above them are merged bit by bit. The record macros have four 14-bit fields, and a head
+or tail write puts its new pointer into all four and masks one. The count macros have four 16-bit
+lanes. Assertions check both conditions. Read data of the 2048x39 is defined only in the cycle
+after the read and is captured there. The enqueue pipeline writes the enqueued count and its copy
+with the same value in the same cycle, so the dequeue pipeline has a read port of its own.
 
 Initialisation writes every word of every macro, so no read ever meets an unwritten word. Sub-list
 j of queue ``q`` gets cell {j, ``q[0]``, 000, ``q[8:1]``}, in words 0 to 255 of both macros of each
@@ -130,7 +134,7 @@ Enqueue pipeline
 
 An enqueue accepted in cycle c passes four stages and commits in E3. The pipeline never stalls
 after acceptance, because the response FIFO and the event FIFO reserve room when a request is
-accepted.
+accepted. The response FIFO keeps its head in a register, so a response is valid in c+4.
 
 .. list-table::
    :header-rows: 1
@@ -144,12 +148,13 @@ accepted.
      - request registered
    * - E1
      - c+1
-     - tail record and enqueued count read
+     - tail record and enqueued count read, admission compares of every bank, one-hot record and
+       lane selects registered
    * - E2
      - c+2
      - enqueue turn (forwarded from E3 of the same queue) picks sub-list j, packet state
-       (forwarded), F of bank j, P and R decide admission, and the new cell N is taken from bank
-       j's allocation window
+       (forwarded) and bank j's compare results decide admission, and the new cell N is taken
+       from bank j's allocation window
    * - E3
      - c+3
      - masked write of tail j = N, turn + 1 and state (state alone on a drop), enqueued count + 1
@@ -159,9 +164,16 @@ accepted.
 Turn, count and packet state are forwarded from E3 to E2 for back-to-back enqueues of one queue.
 An enqueue two cycles behind reads the record in the cycle of the write, which the wrapper merge
 covers. The tail loop is three cycles and contains no bank access. P, the number of open packets,
-is a register of the enqueue unit. The allocation window shows the two oldest entries of each
-bank's bypass FIFO, so an enqueue can take a cell in the cycle after another enqueue took one from
-the same bank, before the take has reached the free-cell manager.
+is a register of the enqueue unit. Each bank's tail is taken from its own field of the record, and
+the turn only picks among the four.
+
+The admission compares are made in E1, for every bank, so that E2 only picks a result by the
+turn. E1 compares each bank's F, less the take decided in the previous cycle, against R and R + 1
+and against P + k for the few values of k that the enqueue then in E2 can cause. In E2 the take
+and the open-packet change of that enqueue are registers, and they select the result that applies.
+The enqueued count is incremented in E3, off the admission path. The allocation window shows the
+two oldest entries of each bank's bypass FIFO, so an enqueue can take a cell in the cycle after
+another enqueue took one from the same bank, before the take has reached the free-cell manager.
 
 Dequeue pipeline
 ----------------
@@ -178,19 +190,21 @@ Dequeue pipeline
      - request registered
    * - D1
      - d+1
-     - head record, dequeued count and enqueued-count copy read
+     - head record, dequeued count and enqueued-count copy read, active-bit lookup, one-hot
+       macro and lane selects registered
    * - D2
      - d+2
-     - dequeue turn (forwarded from non-empty dequeues of the queue in D3 and D4) picks head H,
-       emptiness test, bank read of H issued when non-empty
+     - every bank is sent head j of the record, the dequeue turn (forwarded from non-empty
+       dequeues of the queue in D3 and D4) raises one bank's read flag, emptiness test gates
+       the chip enable
    * - D3
      - d+3
      - word returns through the crossbar (from the posted-write buffer on a hit), word and
-       syndrome registered
+       syndrome registered, occupancy compared with the watermarks
    * - D4
      - d+4
-     - correction and pointer check, masked write of head j = next, turn + 1, dequeued count + 1
-       and mark state, full-occupancy test for the empty event, answer pushed in d+4 or d+5
+     - correction of the next pointer and pointer check, masked write of head j = next,
+       turn + 1, dequeued count + 1 and mark state, full-occupancy test, answer pushed
 
 The head of sub-list j is read in D1 and written back in D4. The next dequeue of that sub-list can
 be four dequeues later, so the loop from the head read through the bank, the crossbar and the
@@ -202,9 +216,30 @@ turn, the dequeued count and the mark state are forwarded between dequeues of on
 The emptiness test in D2 uses the occupancy read in D1, copy less dequeued count, which includes
 every enqueue committed up to cycle d+1, less the non-empty dequeues of the queue still in D3 and
 D4. Enqueues that commit in d+2 or later are not counted. Their descriptor writes may not yet be
-posted when the bank is read, so counting them would return a stale word. An empty dequeue issues
-no bank read and writes nothing. For the active map the pipeline also counts the commits on its
-queue during D2 to D4, and reports the queue empty only when that full occupancy is zero.
+posted when the bank is read, so counting them would return a stale word. An empty dequeue
+enables no macro and writes nothing.
+
+The emptiness result settles too late in D2 to steer a macro, so the read flag is raised on a
+prediction made in D1. The dequeue looks up its queue's bit in the active map, which shows the
+commits up to d-1 at that point, and adds the commits of cycles d and d+1 (``maybe_nonempty``).
+Only a dequeue with the prediction set raises its bank's read flag, which gives the macro's
+address and its port to the dequeue for that cycle, and the emptiness result then gates the
+chip enable. A clear bit means that the last empty report counted every commit up to its own
+cycle and that none has come since, so a dequeue that finds a cell always has the prediction
+set, which an assertion checks. A scheduler that polls an empty queue therefore leaves the
+posted writes of its bank alone once the queue's empty event has been produced. Only the few
+dequeues within five cycles after the queue's last non-empty one can still hold a macro for a
+cycle.
+
+For the active map the pipeline counts the commits on its queue during D2 to D4 and reports the
+queue empty in d+5 only when that full occupancy is zero. The status unit drops the report when
+an enqueue of the same queue commits in d+5, and that enqueue then finds the queue active. The
+empty event therefore counts every enqueue accepted up to d+2.
+
+D4 corrects only the 14 next-pointer bits, which the head write and the pointer check need. The
+answer FIFO stores the raw eop, bytes and tag with the word's syndrome, and the full correction is
+made between the FIFO's head and the output register. Without back-pressure the answer is valid
+in d+6.
 
 The answer FIFO records, with each answer, how many enqueue responses had been pushed, and shows
 the answer only once that many responses have been taken. A cell is therefore never sent east
@@ -215,33 +250,58 @@ Bank crossbar
 -------------
 
 The crossbar connects the enqueue pipeline, the dequeue pipeline and the free-cell manager to the
-eight macros. Each macro takes one access a cycle, with dequeue reads first, then posted writes
-(enqueue descriptors and free-list pushes), then refill reads. Each macro has a posted-write
-buffer of 12 to 16 entries. Every write is encoded on entry, and a read that matches a posted
-write is answered from the newest match, including writes still in the channel's request register.
-A registered signal, ``wbuf_ok``, is low while any buffer's free entries are fewer than the writes
-that can still arrive from the enqueue stages, the free path and the registered readies, and
-``enq_ready`` and ``free_ready`` follow it. An assertion checks that a full buffer is never written.
-Every read is checked, and error injection flips codeword bits on the next chosen write.
+eight macros. Each macro takes one access a cycle, with dequeue reads first, then the
+initialisation writes, then posted writes (enqueue descriptors and free-list pushes), then refill
+reads. A refill read is issued only while the macro's posted-write buffer is empty. Writes enter
+the crossbar through a request register, which also applies an armed error injection.
+
+Each macro has a posted-write buffer of 12 entries. An entry holds the word address, the 32-bit
+descriptor and the two injected flips, and the check bits are made at the buffer's head on the
+way to the macro. The code is linear, so the flips add their own columns back and the macro
+receives the correct check over the flipped data. A read that matches a posted write is answered
+from the newest match, among the buffer's entries, the request registers and the writes entering
+them in the cycle of the read, with the syndrome of its flips. The match vector is registered in
+D2. The syndrome of a macro word is computed beside the macro in D3, in parallel with that search.
+
+A registered signal, ``wbuf_ok``, is low while any buffer is short of room, and ``enq_ready`` and
+``free_ready`` follow it a cycle later, so the ports accept for two more cycles after the count
+that lowers it. Eight of the writes that can then still come have no macro yet: the enqueues in
+E0 to E2, two more enqueue accepts and three free accepts. The request registers, the E3 write
+and the push of the cycle are counted against their macro. The buffer therefore lowers
+``wbuf_ok`` once its entries and those routed writes exceed 12 - 8 = 4. Depth 12 is the least
+that this reserve needs, and it leaves four entries of room. An assertion checks that a full
+buffer is never written. Every read is checked, and error injection flips codeword bits on the
+next chosen write.
 
 Free-cell manager
 -----------------
 
 Each bank has a bypass FIFO of ``BYPASS_DEPTH`` 12-bit entries (the macro bit and the word) and one
-free list per macro, kept as a head and a count. A freed cell enters its bank's FIFO, or is pushed
-onto its macro's list with one posted write when the FIFO is full. While the FIFO holds fewer than
-``BYPASS_DEPTH``/2 entries, a refill engine pops the lists alternately with one low-priority read
-each, and the popped word's pointer becomes the list's new head. A popped word that is
-uncorrectable or points outside its macro is fatal. The free count F of a bank is its FIFO, its
-lists and its refills in flight, registered.
+free list per macro, kept as a head and a count. The FIFO's two oldest entries are registers that
+form the allocation window, and the other ``BYPASS_DEPTH`` - 2 are storage. A freed cell enters its
+bank's FIFO, or is pushed onto its macro's list with one posted write when the FIFO is full. While
+the FIFO and the pops in flight hold fewer than ``BYPASS_DEPTH``/2 entries, a refill engine pops
+the lists alternately with one low-priority read each, and the popped word's pointer becomes the
+list's new head. A popped word that is uncorrectable or points outside its macro is fatal.
+
+The refill request is a register. The crossbar grants it in the same cycle when the macro is free
+and its posted-write buffer is empty, never in the cycle after a grant, and returns the corrected
+pointer three cycles after the grant. A list stays busy until its pointer returns, so each list
+pops at most once every four cycles, and a bank refills at most 0.5 cells a cycle with both lists
+in turn.
+
+The free count F of a bank is its FIFO, its lists and its refills in flight, registered. A free
+accepted in cycle f is held in the free register in f+1 and is part of F from f+2. The enqueue
+unit reads F in E1, so the free counts for every enqueue accepted in f+1 or later.
 
 ``enq_ready`` is held low while a bank's FIFO holds fewer cells than the enqueues that can still
 reach E2 and that bank still has cells on its lists or in refill. A bank with no free cell at all
 does not lower it, so the drop rule applies instead of a stall.
 
-``BYPASS_DEPTH`` is planned at 64 and allowed from 32 to 96. Throughput holds over that range
-because each bank's FIFO only has to cover the refill latency while takes and frees of the bank
-balance, which the initial turns arrange for traffic spread over queues.
+``BYPASS_DEPTH`` is allowed from 32 to 96 and set to 32, the bound nearest the planned size,
+because synthesis costs about 200 cells an entry (run record *r02*). Throughput holds over that
+range because each bank's FIFO only has to cover the refill latency while takes and frees of the
+bank balance, which the initial turns arrange for traffic spread over queues.
 
 Control and status
 ------------------
@@ -274,7 +334,8 @@ The pipelines share state in four places, and each has one rule.
   forwards its own dequeued count. An enqueue and a dequeue of one queue never write the same word
   of the same macro.
 * The active map. Only a full-occupancy report can clear it, and a dequeue-side event and an
-  enqueue-side event in one cycle are always for different queues.
+  enqueue-side event in one cycle are always for different queues. The dequeue pipeline reads it
+  only for the prediction of D1, which can err only towards a read flag that is not needed.
 * The free cells. The buffer frees a cell only after its answer, once, and the cell is handed out
   again from its bank's FIFO or free lists. Initialisation waits for every outstanding cell, so no
   cell ever has two owners.
@@ -315,7 +376,9 @@ chain ends on the first stage of a synchronizer. Reset synchronizer flops stay o
 Floorplan
 ---------
 
-The outline follows from the macro area and the starting cell area at 56% utilization and 1.4:1.
+The outline follows from the synthesized cell area and the macro area at 56% utilization and
+1.4:1. The floorplan script derives it from the netlist it reads, so it follows the RTL until RTL
+freeze. The figures below are those of the netlist of run *r02*.
 
 .. list-table::
    :header-rows: 1
@@ -327,18 +390,20 @@ The outline follows from the macro area and the starting cell area at 56% utiliz
      - 27,096 um2
    * - 11 x 128x64, 11 x 8.36 x 33.6 um
      - 3,090 um2
-   * - standard cells at the start
-     - about 6,000 um2
+   * - standard cells after synthesis
+     - about 7,500 um2 (7,459)
    * - sum
-     - 36,186 um2
+     - 37,645 um2
    * - core at 56% (sum / 0.56)
-     - 64,620 um2
-   * - 1.4:1 rectangle, sqrt(64,620 x 1.4) by sqrt(64,620 / 1.4)
-     - 300.8 x 214.8 um
+     - 67,223 um2
+   * - 1.4:1 rectangle, sqrt(67,223 x 1.4) by sqrt(67,223 / 1.4)
+     - 306.8 x 219.1 um
 
-The core is 300 x 215 um (64,500 um2, 56.1%). Utilization counts macros and standard cells over
-the core area. The next-pointer macros are 166.6 um tall, so they stand upright in one row across
-the middle, with a strip of 24.2 um above and below. The row holds seven columns.
+Rounded to whole row pairs and sites, the core is 306.6 x 219.2 um (67,220 um2, 56.0%).
+Utilization counts macros and standard cells over the core area. The next-pointer macros are
+166.6 um tall, so they stand upright in one row across the middle, with a strip of about 26.3 um
+above and below. Macros of neighbouring columns stand back to back, so every pin edge faces a
+channel or a strip.
 
 .. list-table::
    :header-rows: 1
@@ -347,39 +412,47 @@ the middle, with a strip of 24.2 um above and below. The row holds seven columns
    * - column
      - width
      - contents
-   * - west
-     - 26 um
-     - enqueue pipeline, four tail macros and the enqueued-count macro in two stacks, ``enq_`` pins
+   * - west strip
+     - 21.5 um
+     - enqueue pipeline, ``enq_`` pins
+   * - west records
+     - 8.36 um
+     - one stack of the four tail macros with the enqueued-count macro in the middle, pins
+       facing west
    * - bank 0, bank 1
-     - 54.66 um each
+     - 54.65 um each
      - macro A, a 14 um channel, macro B
    * - centre
-     - 36 um
-     - two stacks of three 128x64 (two head macros and one count macro each) facing a 19.3 um
-       channel, dequeue loop
+     - 36.7 um
+     - head macros 0 and 1 with pins facing east, a 20 um channel for the dequeue loop, head
+       macros 2 and 3 with pins facing west and the dequeued-count and copy macros below them
    * - bank 2, bank 3
-     - 54.66 um each
+     - 54.65 um each
      - as banks 0 and 1
-   * - east
-     - 19.4 um
+   * - east strip
+     - 21.5 um
      - answer and event FIFOs, status unit, ``deq_`` pins
 
-The bank row is 4 x 54.66 = 218.6 um. In each bank, macro A (cell bit 11 = 0) stands mirrored with
-its pins facing east and macro B unmirrored with its pins facing west, so both face the channel.
-A 2048x39 has its read data on the lowest 67.6 um of the pin edge, write data above it and the
-address and controls between 140.6 and 164.7 um. The channel holds that bank's crossbar part (two
-posted-write buffers, the ECC encoder, address and data registers, and the hold cells of both
-macros' inputs). At 16 entries its content is about 1,100 um2 in 2,330 um2, which leaves room for
-the 2 x 78 data wires and 2 x 13 address and control wires that meet the pin edges on M4.
+The two strips take what is left of the core width after the macro columns and the channels,
+half on each side. In each bank, macro A (cell bit 11 = 0) stands mirrored with its pins facing
+east and macro B unmirrored with its pins facing west, so both face the channel, and macro B of
+one bank turns its back to macro A of the next. A 2048x39 has its read data on the lowest 67.6 um
+of the pin edge, write data above it and the address and controls between 140.6 and 164.7 um.
+The channel holds that bank's crossbar part (two posted-write buffers, the ECC encoders and
+syndromes, address and data registers, and the hold cells of both macros' inputs). At 12 entries
+its content is about three quarters of the 1,100 um2 first estimated for 16, in 2,330 um2, which
+leaves room for the 2 x 78 data wires and 2 x 13 address and control wires that meet the pin
+edges on M4.
 
-The centre stacks are flipped vertically, so each 128x64 has its read data on its top 9 um. The
-head macros occupy the upper two rows of each stack, between 123 and 191 um, and the dequeued-count
-and copy macros the row below. Head read data then leaves at 148 to 191 um, level with the banks'
-address pins at 165 to 183 um, and the farthest bank is about 100 um away instead of 240. The D3
-and D4 logic sits under the stacks, at the height of the banks' read data (24 to 92 um), so
-corrected pointers return near where they leave the banks. The tail and enqueued-count macros stand
-at the west with the enqueue pipeline. The count macros of the centre are fed from E3 over a
-registered path of about 150 um.
+The two head macros of each centre column meet at the height of the banks' address pins, with
+the lower one flipped vertically. A 128x64 has its read data on the 9 um at one end of its pin
+edge, so both read ports sit at the meeting line, about 143 to 162 um above the row's lower edge
+and level with the address pins, and the farthest bank is about 100 um away instead of 240. The
+head stacks reach from about 118 to 187 um, 20 um into the north strip. The dequeued-count and
+copy macros stand below the east head column, flipped like the lower head macro, and face the
+same channel, because they feed the emptiness test of D2. The tail and enqueued-count macros
+stand in one column at the west with their pins towards the enqueue pipeline. The count macros
+of the centre are fed from E3 over a registered path of about 150 um.
 
 The north strip holds the register unit and the AXI4-Lite and scan pins. The south strip holds
 bypass FIFO j under bank j, the free-list engines and the ``free_`` pins. Every macro has its pins
@@ -412,9 +485,9 @@ five delay cells placed on the register side of the address and data muxes.
 RTL freeze
 ~~~~~~~~~~
 
-The outline is fixed at RTL freeze from the cell area of that synthesis at 56% utilization, and
-then joins the specification's limits. RTL freeze has not been declared, so the 300 x 215 um above
-follows the starting estimate.
+The outline will be fixed at RTL freeze from the cell area of that synthesis at 56% utilization,
+and then joins the specification's limits. RTL freeze has not been declared, so the 306.6 x
+219.2 um above follows the current netlist.
 
 Timing budgets
 --------------
@@ -432,9 +505,9 @@ above.
      - ps
    * - head macro clock to output (218 ps typical + 10%)
      - 240
-   * - turn forwarding and 4:1 head select
+   * - head pick of each bank from the four head macros (selects registered in D1)
      - 120
-   * - crossbar address mux (dequeue over posted write)
+   * - crossbar address mux (dequeue over posted write), selected by the read flag
      - 40
    * - wire to the farthest bank's address pins, about 120 um with two repeaters
      - 150
@@ -445,11 +518,13 @@ above.
    * - total against 1,111
      - 663
 
-The bank's chip enable takes the emptiness result, which is the longer branch of D2: count macro
-clock to output (240), count forwarding (40), a 15-bit subtract and compare (200), the macro
-select by head bit 11 (40) and about 170 um of wire (190), then setup, uncertainty and OCV (120),
-about 830 ps. Hold cells must not be placed after the address mux, where two to five of them would
-add 70 to 175 ps to D2.
+The read flag comes from the turn, which is the record's turn field or a forwarded register, and
+the registered prediction, so it settles with the head. The bank's chip enable takes the
+emptiness result, which is the longer branch of D2: count macro clock to output (240), count
+forwarding (40), a 15-bit equality compare of the copy with the dequeued count (150), the chip
+enable mux (40) and about 170 um of wire (190), then setup, uncertainty and OCV (120), about
+780 ps. The occupancy itself is subtracted into a D3 register for the marking. Hold cells must
+not be placed after the address mux, where two to five of them would add 70 to 175 ps to D2.
 
 .. list-table:: Loop stage D3, bank read data to syndrome register
    :header-rows: 1
@@ -459,23 +534,26 @@ add 70 to 175 ps to D2.
      - ps
    * - bank clock to output (218 ps typical + 10%)
      - 240
+   * - SEC-DED syndrome beside the macro, four levels of XOR, beside the posted-write search
+     - 180
+   * - posted-write hit mux and macro pick (selects registered in D2)
+     - 80
    * - wire back to the centre, about 100 um
      - 150
-   * - macro select and posted-write hit mux (selects registered in D2)
-     - 80
-   * - SEC-DED syndrome, four levels of XOR
-     - 180
    * - register setup, setup uncertainty and 5% OCV
      - 95
    * - total against 1,111
      - 745
 
-Correction, the pointer check and the masked write-back fill D4 and can also take the correction's
-last level if D3 runs late. E2 is about 800 ps: the tail macro's output, turn forwarding, the
-admission compare of F against R and P, and the allocation window select. The port budgets leave
-about 600 ps inside the block for ``enq_`` (445 ps outside), 500 ps for ``deq_`` (555 ps),
-550 ps for ``free_`` (500 ps) and 1,050 ps of ``axi_clk`` for ``axi_`` (1,100 ps). Each port meets
-a register placed near its pin.
+Correction of the 14 next-pointer bits, the pointer check and the masked write-back fill D4, and
+the answer's other fields are corrected after the answer FIFO. E2 holds the tail macro's output,
+turn forwarding, the pick of the turn's bank among the admission results made in E1, and the
+allocation window select. Moving the compares of F against R and P into E1 takes them off a stage
+that was first estimated at about 800 ps.
+
+The port budgets leave about 600 ps inside the block for ``enq_`` (445 ps outside), 500 ps for
+``deq_`` (555 ps), 550 ps for ``free_`` (500 ps) and 1,050 ps of ``axi_clk`` for ``axi_``
+(1,100 ps). Each port meets a register placed near its pin.
 
 Power
 -----
@@ -498,11 +576,11 @@ estimates.
      - 55
    * - standard cells and clock tree, about 50,000 cells
      - 63
-   * - block, in 0.0645 mm2
+   * - block, in 0.0672 mm2
      - about 150
 
 Static IR drop is analysed at the typical corner, 0.7 V, so 3% is 21 mV per rail. The block draws
-about 214 mA per rail, 3.3 uA/um2 on average, and the grid is sized for 5 uA/um2. Each 128x64
+about 214 mA per rail, 3.2 uA/um2 on average, and the grid is sized for 5 uA/um2. Each 128x64
 draws 7.1 mA in 281 um2, and gets local straps. The strap pitch of each layer follows from the
 drop of a uniformly loaded strap fed at both ends, i r L^2 / 8, where i is the current collected
 per um of strap (the density times the strap pitch), r the strap's resistance per um and L the
@@ -602,4 +680,9 @@ most 32% of cells, counted by the sign-off check. Hold delay cells are RVT.
    * - total
      - about 50,000
 
-The allowed range of ``BYPASS_DEPTH``, 32 to 96, spans about 9,600 cells.
+The table is the first estimate, made for ``BYPASS_DEPTH`` 64 and 16-entry write buffers.
+Synthesis costs about 198 cells per bypass entry, so the allowed range of ``BYPASS_DEPTH``, 32 to
+96, spans about 12,600 cells, and even 32 lands above 50,000 placed cells (run *r02*). The design
+is built with ``BYPASS_DEPTH`` 32 and 12-entry write buffers of 45 bits (address, descriptor and
+flips). At run *r04* it has 47,989 cells after synthesis and 54,536 placed, about 4,500 above the
+estimate, most of it in the write buffers and the bypass FIFOs.

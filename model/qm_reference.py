@@ -330,12 +330,13 @@ class QueueManager:
 
 
 # requests are given in their acceptance cycle; a dequeue accepted in cycle d decides on the
-# enqueues committed by d+1, which are those accepted by d-2
+# enqueues committed by d+1, which are those accepted by d-2, and its empty event counts the
+# enqueues committed by d+5, which are those accepted by d+2
 class CycleModel:
 
     ENQUEUE_COMMIT = 3
     DEQUEUE_DECIDE = 1
-    DEQUEUE_REPORT = 4
+    DEQUEUE_REPORT = 5
 
     def __init__(self, core=None):
         self.core = core or QueueManager()

@@ -267,6 +267,21 @@ def test_scheduler_view_matches_occupancy(offset):
     assert model.core.occupancy(12) == 1
 
 
+@pytest.mark.parametrize("offset", range(-1, 7))
+def test_empty_event_counts_enqueues_accepted_up_to_two_cycles_later(offset):
+    model = CycleModel()
+    model.cycle(enqueue=(14, 1, 0, 1))
+    model.idle(6)
+    for cycle in range(10):
+        enqueue = (14, 1, 0, 2) if cycle == 1 + offset else None
+        dequeue = 14 if cycle == 1 else None
+        model.cycle(enqueue=enqueue, dequeue=dequeue)
+    model.drain()
+    assert model.answers[0].cell == model.responses[0].cell
+    view = [nonempty for queue, nonempty in model.core.events if queue == 14]
+    assert view == ([True] if offset <= 2 else [True, False, True])
+
+
 def test_random_traffic_keeps_order_and_ownership():
     rng = random.Random(7)
     qm = QueueManager(bypass_depth=40)
