@@ -168,6 +168,7 @@ module qm_dequeue
   logic        uncorrectable;
   logic        outside;
   logic        fatal;
+  logic        stopped_q;
   logic        advance;
   logic        late4;
   logic        answered_empty;
@@ -409,8 +410,20 @@ module qm_dequeue
   assign next = data[13:0];
   assign unused_head_high = data[31:14];
   assign outside = next[13:12] != d4_sublist_q;
-  assign fatal = d4_valid_q & d4_nonempty_q & (uncorrectable | outside);
-  assign advance = d4_valid_q & d4_nonempty_q & !fatal;
+  assign fatal = d4_valid_q & d4_nonempty_q & !stopped_q & (uncorrectable | outside);
+  assign advance = d4_valid_q & d4_nonempty_q & !stopped_q & !fatal;
+
+  // after a fatal word every dequeue still in flight is answered empty and changes nothing,
+  // because the failed one did not write its head back and a later one may read it again
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      stopped_q <= 1'b0;
+    end else if (init_rec_we) begin
+      stopped_q <= 1'b0;
+    end else if (fatal) begin
+      stopped_q <= 1'b1;
+    end
+  end
   assign answered_empty = !advance;
   assign late4 = enq_commit_valid & (enq_commit_queue == d4_queue_q);
 
@@ -454,8 +467,8 @@ module qm_dequeue
     end else begin
       done_valid_q <= d4_valid_q;
       done_empty_q <= advance & d4_last_q & !d4_late_q & !late4;
-      err_corr_q <= d4_valid_q & d4_nonempty_q & corrected;
-      err_unc_q <= d4_valid_q & d4_nonempty_q & uncorrectable;
+      err_corr_q <= d4_valid_q & d4_nonempty_q & !stopped_q & corrected;
+      err_unc_q <= d4_valid_q & d4_nonempty_q & !stopped_q & uncorrectable;
       fatal_q <= fatal;
       empty_inc_q <= d4_valid_q & !d4_nonempty_q;
     end
