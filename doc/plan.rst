@@ -309,9 +309,12 @@ Control and status
 The control unit runs initialisation after every core reset and on the init command, which is an
 ``axi_clk`` pulse detected by its rising edge in the core. The command closes ``enq_`` and
 ``deq_``, waits until both pipelines, the crossbar buffers and the three output FIFOs are empty,
-keeps ``free_`` open until the outstanding count is zero, closes it, and starts the rebuild. All
-macros are written in parallel in about 2,100 cycles. The status unit then sends an empty event for
-every active queue and clears the map, and the ports open. The outstanding count is the non-empty
+keeps ``free_`` open until the outstanding count is zero, and closes it. Frees taken during that
+wait can still push free-list words and start refill reads, so the rebuild waits once more until
+the crossbar buffers are empty and no refill read is in flight (a counterexample of the message
+model, see *Protocol models*). All macros are written in parallel in about 2,100 cycles. The
+status unit then sends an empty event for every active queue and clears the map, and the ports
+open. The outstanding count is the non-empty
 answers taken less the cells accepted on ``free_``, 15 bits, reset by the core reset.
 
 A fatal error is sticky until initialisation. It closes all three core ports, lets the work in
