@@ -28,6 +28,7 @@ module qm_tb_axi_master (
   localparam int READ_REQUEST = 3;
   localparam int READ_DATA = 4;
   localparam int BOTH = 5;
+  localparam int READ_BURST = 6;
 
   // the tasks post one command at a time, which the clocked process runs
   bit command_valid;
@@ -38,7 +39,16 @@ module qm_tb_axi_master (
   int accept_cycle;
   int write_accept_cycle;
   int read_accept_cycle;
+  int response_cycle;
   bit command_both;
+  bit command_burst;
+  logic [11:0] burst_address[];
+  logic [31:0] burst_data[];
+  logic [1:0] burst_response[];
+  int burst_hold;
+  int burst_issued;
+  int burst_taken;
+  int burst_held;
   bit read_done;
   bit response_done;
   logic [1:0] write_response;
@@ -62,6 +72,7 @@ module qm_tb_axi_master (
     axi_rready = 0;
     command_valid = 0;
     command_both = 0;
+    command_burst = 0;
     command_done = 0;
     state = IDLE;
   end
@@ -72,7 +83,15 @@ module qm_tb_axi_master (
         if (command_valid) begin
           command_valid = 0;
           waited = 0;
-          if (command_both) begin
+          if (command_burst) begin
+            axi_arvalid <= 1;
+            axi_araddr <= burst_address[0];
+            axi_rready <= burst_hold == 0;
+            burst_issued = 0;
+            burst_taken = 0;
+            burst_held = 0;
+            state = READ_BURST;
+          end else if (command_both) begin
             axi_awvalid <= 1;
             axi_awaddr <= command_address;
             axi_wvalid <= 1;
@@ -122,6 +141,7 @@ module qm_tb_axi_master (
       WRITE_RESPONSE: begin
         if (axi_bvalid && axi_bready) begin
           axi_bready <= 0;
+          response_cycle = cycle;
           result_response = axi_bresp;
           command_done = 1;
           state = IDLE;
@@ -175,14 +195,41 @@ module qm_tb_axi_master (
           state = IDLE;
         end
       end
+      READ_BURST: begin
+        if (axi_arvalid && axi_arready) begin
+          burst_issued++;
+          if (burst_issued < burst_address.size()) axi_araddr <= burst_address[burst_issued];
+          else axi_arvalid <= 0;
+        end
+        if (axi_rvalid && axi_rready) begin
+          burst_data[burst_taken] = axi_rdata;
+          burst_response[burst_taken] = axi_rresp;
+          burst_taken++;
+          burst_held = 0;
+          waited = 0;
+          axi_rready <= burst_hold == 0;
+        end else begin
+          if (axi_rvalid) burst_held++;
+          axi_rready <= burst_held >= burst_hold;
+        end
+        if (burst_taken == burst_address.size()) begin
+          axi_rready <= 0;
+          command_done = 1;
+          state = IDLE;
+        end
+      end
       default: state = IDLE;
     endcase
 
     if (state != IDLE) begin
       waited++;
       if (waited > TIMEOUT) begin
-        bench_error(cycle, $sformatf("AXI %s of 0x%03h got no %s", command_write ? "write" : "read", command_address,
-                                     (state == WRITE_REQUEST || state == READ_REQUEST) ? "handshake" : "response"));
+        if (state == READ_BURST)
+          bench_error(cycle, $sformatf("AXI read burst: %0d of %0d reads accepted, %0d answered", burst_issued, burst_address.size(),
+                                       burst_taken));
+        else
+          bench_error(cycle, $sformatf("AXI %s of 0x%03h got no %s", command_write ? "write" : "read", command_address,
+                                       (state == WRITE_REQUEST || state == READ_REQUEST) ? "handshake" : "response"));
         axi_awvalid <= 0;
         axi_wvalid <= 0;
         axi_bready <= 0;
@@ -239,6 +286,22 @@ module qm_tb_axi_master (
     run(0, address, '0, 4'h0);
     data = result_data;
     response = result_response;
+  endtask
+
+  // reads offered back to back, with the read data held off for a while
+  task automatic read_burst(input logic [11:0] address[], input int hold, output logic [31:0] data[],
+                            output logic [1:0] response[]);
+    burst_address = address;
+    burst_data = new[address.size()];
+    burst_response = new[address.size()];
+    burst_hold = hold;
+    command_burst = 1;
+    command_done = 0;
+    command_valid = 1;
+    while (!command_done) @(posedge axi_clk);
+    command_burst = 0;
+    data = burst_data;
+    response = burst_response;
   endtask
 
 endmodule

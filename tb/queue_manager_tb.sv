@@ -313,10 +313,12 @@ module queue_manager_tb;
     if (status[2]) bench_error(cycle, $sformatf("%s: STATUS shows FATAL after initialisation", label));
   endtask
 
-  task automatic init_command(input string label, input bit write_again = 0);
+  task automatic init_start(input string label);
     logic [31:0] status;
     int polls;
+    int response_cycle;
     reg_write(REG_CONTROL, 32'h1);
+    response_cycle = u_axi.response_cycle;
     polls = 0;
     do begin
       reg_read(REG_STATUS, status);
@@ -326,7 +328,16 @@ module queue_manager_tb;
         return;
       end
     end while (!status[0]);
+
+    // the ports are closed once the command's write response has been taken
+    if (u_score.last_accept_cycle > response_cycle)
+      bench_error(cycle, $sformatf("%s: request accepted in cycle %0d, after the init command's response in cycle %0d", label,
+                                   u_score.last_accept_cycle, response_cycle));
     u_score.init_observed();
+  endtask
+
+  task automatic init_command(input string label, input bit write_again = 0);
+    init_start(label);
     if (write_again) reg_write(REG_CONTROL, 32'h1);
     wait_ready(label);
     u_score.init_complete();
@@ -430,7 +441,33 @@ module queue_manager_tb;
     int answers;
     int enq_start;
     int deq_start;
+    int start;
+    int freed_start;
     traffic_defaults();
+
+    // empty dequeues of the queue enqueued last leave its head macro (bank 3, macro A) to free-list pushes
+    u_buffer.set_hold(4'b1000);
+    for (int q = 0; q < QUEUES; q++) if (q != 6) u_source.push(q, 1);
+    quiet("pushes beside empty dequeues", 0);
+    for (int q = 0; q < QUEUES; q++) if (q != 6) u_scheduler.push(q);
+    quiet("pushes beside empty dequeues", 0);
+    u_source.push(6, 1);
+    quiet("pushes beside empty dequeues", 0);
+    cycles(10);
+    u_scheduler.push(6);
+    quiet("pushes beside empty dequeues", 0);
+    u_scheduler.set_single(256, 6);
+    cycles(30);
+    start = cycle;
+    freed_start = u_buffer.freed;
+    u_buffer.set_hold(0);
+    while (!u_buffer.idle() && cycle < start + 2000) cycles(1);
+    $display("pushes beside empty dequeues: %0d cells freed in %0d cycles", u_buffer.freed - freed_start, cycle - start);
+    if (cycle - start > 400)
+      bench_error(cycle, $sformatf("frees of bank 3 beside empty dequeues of queue 6 took %0d cycles", cycle - start));
+    u_scheduler.stop();
+    quiet("pushes beside empty dequeues");
+    check_counters("pushes beside empty dequeues");
 
     // empty dequeues after init read no word and count no error
     for (int k = 0; k < 64; k++) u_scheduler.push((k * 37) % QUEUES);
@@ -796,6 +833,22 @@ module queue_manager_tb;
       if (i == 0) $display("register write and read offered together: write accepted cycle %0d, read cycle %0d", write_cycle, read_cycle);
     end
     set_reserve(DEFAULT_RESERVE);
+
+    // read addresses offered back to back while the read data waits
+    for (int hold = 0; hold < 12; hold += 5) begin
+      logic [11:0] address[];
+      logic [31:0] expected[];
+      logic [31:0] data[];
+      logic [1:0] responses[];
+      address = '{REG_ID, 12'h024, REG_ADMIT_RESERVE, REG_PORT_WM + 12'h8, REG_STATUS, REG_ID, 12'h080, REG_ADMIT_RESERVE};
+      expected = '{ID_VALUE, 0, DEFAULT_RESERVE, {1'b0, 15'(DEFAULT_OFFSET), 1'b0, 15'(DEFAULT_HIGH)}, 32'h2, ID_VALUE, 0, DEFAULT_RESERVE};
+      u_axi.read_burst(address, hold, data, responses);
+      foreach (address[i]) begin
+        if (data[i] !== expected[i] || responses[i] !== ((address[i] == 12'h024 || address[i] == 12'h080) ? 2'b10 : 2'b00))
+          bench_error(cycle, $sformatf("read %0d of a burst (0x%03h, data held %0d cycles): 0x%08h response %0d, expected 0x%08h", i,
+                                       address[i], hold, data[i], responses[i], expected[i]));
+      end
+    end
   endtask
 
   // watermark hysteresis, settings changed in mid-traffic
@@ -938,23 +991,48 @@ module queue_manager_tb;
     empty_all("two-bit descriptor recovery");
     check_counters("two-bit descriptor recovery");
 
-    // two bits on a free-list push, found by a refill
+    // two bits on a free-list push in bank 3, found by a refill; only bank 3 returns cells while armed
     cycle_free_lists("free list warm-up", 800);
     reg_write(REG_ECC_INJECT, 32'h7);
-    cycle_free_lists("two-bit free list push", 800);
+    u_buffer.set_hold(4'b0111);
+    for (int i = 0; i < 800; i++) u_source.push(i % QUEUES, 1);
+    quiet("two-bit free list push", 0);
+    for (int q = 0; q < QUEUES; q++) for (int i = 0; i < u_score.occupancy(q); i++) u_scheduler.push(q);
+    quiet("two-bit free list push", 0);
+    cycles(300);
     reg_expect(REG_ECC_INJECT, 32'h6, "ECC_INJECT after a two-bit free-list push");
+
+    // bank 3 cells stay at the buffer, so the init command below waits with free_ open
+    u_buffer.set_hold(4'b1000);
+    quiet("two-bit free list push", 0);
+    for (int i = 0; i < 160; i++) u_source.push(i % QUEUES, 1);
+    quiet("two-bit free list hold", 0);
+    for (int q = 0; q < QUEUES; q++) for (int i = 0; i < u_score.occupancy(q); i++) u_scheduler.push(q);
+    quiet("two-bit free list hold", 0);
     u_source.set_round(256, 0, QUEUES, 1);
     wait_fatal("two-bit free list", info);
     u_source.stop();
-    if (info[31] !== 1'b1 || info[17:16] !== 2'd1)
-      bench_error(cycle, $sformatf("two-bit free list: FATAL_INFO 0x%08h, expected valid and cause 1", info));
+    if (info[31] !== 1'b1 || info[17:16] !== 2'd1 || info[13:12] !== 2'd3)
+      bench_error(cycle, $sformatf("two-bit free list: FATAL_INFO 0x%08h, expected valid, cause 1 and a cell of bank 3", info));
     else if (u_score.owner[info[13:0]] != OWN_FREE)
       bench_error(cycle, $sformatf("two-bit free list: fatal cell 0x%04h is not a free cell (owner %0d)", info[13:0], u_score.owner[info[13:0]]));
     reg_read(REG_ECC_LAST, data);
     if (data !== {15'b0, 1'b1, 2'b0, info[13:0]})
       bench_error(cycle, $sformatf("two-bit free list: ECC_LAST 0x%08h, expected uncorrectable at 0x%04h", data, info[13:0]));
     check_closed("two-bit free list");
-    init_command("two-bit free list recovery");
+
+    // while the command drains, the broken list is not followed and nothing more is counted
+    init_start("two-bit free list recovery");
+    for (int i = 0; i < 4; i++) begin
+      cycles(150);
+      reg_expect(REG_STATUS, 32'h5, "STATUS while the init command drains");
+      reg_expect(REG_FATAL_INFO, info, "FATAL_INFO while the init command drains");
+      reg_expect(REG_ECC_LAST, {15'b0, 1'b1, 2'b0, info[13:0]}, "ECC_LAST while the init command drains");
+      check_ecc(0, 1, "while the init command drains");
+    end
+    u_buffer.set_hold(0);
+    wait_ready("two-bit free list recovery");
+    u_score.init_complete();
     quiet("two-bit free list recovery", 0);
     check_ecc(0, 0, "after init");
     empty_all("two-bit free list recovery");
