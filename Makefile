@@ -27,6 +27,10 @@ signoff-ci:
 signoff-early: $(BUILD)/place/queue_manager.def
 	signoff run signoff/queue_manager.toml --early $< -j $(THREADS) --out $(BUILD)/signoff-early
 
+# the block rebuilt to GDS, then every check in both modes
+signoff: final
+	signoff run signoff/queue_manager.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff
+
 # every step runs even after one has failed, so that a landing shows all its faults
 CI_STEPS = tools reference signoff-ci place equiv-place signoff-early check_floorplan
 

@@ -150,6 +150,35 @@ place_bank 3
 
 foreach {name x y orientation} $placements {
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+}
+
+# record pins on M5 tracks. A record macro leaves M4 open between its pin column and its
+# obstruction, and where an M5 track ran just inside the pin edge, the router dropped its
+# pin vias there and stretched their M4 patches onto the macro's supply bars. Each record
+# moves away from the bank behind it until an M5 track runs along its pin edge, which is
+# then the only track that can reach its pins, and the route stage closes that one. The
+# move is at least 24 nm, because the supply bars end 48 nm short of the record's back and
+# need 72 nm to the bank's obstruction.
+set m5_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+set back_gap [expr {round(0.024 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] in {MY R180}} {
+    set edge [$box xMax]
+    set track [lindex $m5_tracks [expr {[lsearch -bisect -integer $m5_tracks [expr {$edge + $back_gap - 1}]] + 1}]]
+  } else {
+    set edge [$box xMin]
+    set track [lindex $m5_tracks [lsearch -bisect -integer $m5_tracks [expr {$edge - $back_gap}]]]
+  }
+  set x [expr {double([$box xMin] + $track - $edge) / $dbu}]
+  $inst setPlacementStatus PLACED
+  place_macro -macro_name [$inst getName] -location [list $x [expr {double([$box yMin]) / $dbu}]] \
+    -orientation [$inst getOrient] -exact
+}
+foreach {name x y orientation} $placements {
   [$block findInst $name] setPlacementStatus FIRM
 }
 check_macros

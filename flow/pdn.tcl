@@ -14,7 +14,21 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -pitch 5.400 -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.400 -offset 0.513
+
+# each M6 strap covers four pins of a record column, which then cannot leave on M6; one strap
+# runs along the line where the head records meet, so that none covers their end pins,
+# whose read data all leave towards that line
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set heads [lsort -integer -index 0 [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![string match *head_mem* [$inst getName]]} continue
+  list [[$inst getBBox] yMin] [[$inst getBBox] yMax]
+}]]
+set meet [expr {([lindex $heads 0 1] + [lindex $heads end 0]) / 2.0 / $dbu}]
+set core_y0 [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+set m6_offset [format %.3f [expr {fmod($meet - $core_y0, 2.7)}]]
+puts "M6 straps from $m6_offset um, one along the head records' meeting line at [format %.3f $meet] um"
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.400 -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.800 -offset 2.000
 add_pdn_stripe -grid core -layer M8 -width 1.600 -pitch 5.400 -offset 4.000
 add_pdn_stripe -grid core -layer M9 -width 1.600 -pitch 5.400 -offset 4.000

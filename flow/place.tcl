@@ -12,6 +12,21 @@ if {![check_setup -unconstrained_endpoints -no_clock -multiple_clock -generated_
 global_placement -timing_driven -density 0.60
 estimate_parasitics -placement
 
+# a buffer at every port but the clocks; the flow leaves scan_en free, so it gets one too.
+# The nets between the ports and their buffers are held, or timing repair can hang logic on
+# a port again.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+  if {[llength $masters] == 1 && [string match BUF* [lindex $masters 0]]} {
+    $net setDoNotTouch 1
+  }
+}
+
 # scan_en meets every scan flop and is left free, so this also builds its buffer tree
 repair_design
 repair_timing -setup
@@ -26,6 +41,31 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -fields {fanout capacitance slew} -digits 1
 report_design_area
 report_cell_usage
+
+# ports that meet logic other than buffers, constant and clock ports aside
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+  if {[lsearch -regexp $masters {^TIE}] >= 0} {
+    continue
+  }
+  if {[lsearch -regexp -not $masters {^BUF}] >= 0} {
+    lappend unbuffered [$bterm getName]
+  }
+}
+if {[llength $unbuffered] > 0} {
+  error "[llength $unbuffered] ports without a buffer of their own: [lrange $unbuffered 0 9]"
+}
 
 # scan_en tree
 set nets [list [[$block findBTerm scan_en] getNet]]

@@ -32,9 +32,12 @@ proc read_stage {stage} {
 
 proc read_timing_setup {} {
   # a constraint that matches nothing is only a warning to the reader, so every warning
-  # of the read stops the stage
+  # of the read stops the stage, but for two that the timing update inside the read gives:
+  # axi_clk is divided outside the block, so once the tree is built the timer finds no path
+  # from clk to its pin (STA-1062), and the kit's fast RVT library lacks some XOR arcs
+  # (STA-1122)
   tee -variable sdc_log [list read_sdc $::env(SDC)]
-  set warnings [regexp -all -inline -line {^\[WARNING [A-Z]+-\d+\].*$} $sdc_log]
+  set warnings [regexp -all -inline -line {^\[WARNING (?!STA-1062|STA-1122)[A-Z]+-\d+\].*$} $sdc_log]
   if {[llength $warnings] > 0} {
     error "$::env(SDC) reads with warnings:\n[join $warnings \n]"
   }

@@ -2,10 +2,14 @@ include = "signoff/queue_manager.limits.toml"
 design = "design.json"
 patience = 3
 
+# the flow's output folder, BUILD in make
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/queue_manager.v"
-def = "build/final/queue_manager.def"
-gds = "build/final/queue_manager.gds"
+synth = "$build/synth/queue_manager.v"
+def = "$build/final/queue_manager.def"
+gds = "$build/final/queue_manager.gds"
 
 [[macro]]
 name = "fakeram7_2048x39"
@@ -31,6 +35,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[15]", "axi_wdata[31]"]
+reason = "bits 15 and 31 are reserved in every writable register of the register map"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
@@ -39,3 +48,20 @@ reason = "both resets are asserted asynchronously and released through a synchro
 
 [power]
 workload = "test=workload"
+
+# the bumps of the integration notes (Power and bumps), in die coordinates: the core's corner
+# lies at 2.16 um, and each bump sits on the centre of the nearest M9 strap of its rail, at
+# 6.7 um (VDD) or 4.0 um (VSS) from that corner plus a multiple of 5.4 um
+sources.VDD = [
+  ["M9", 25.06, 34.66], ["M9", 79.06, 34.66], ["M9", 127.66, 34.66], ["M9", 176.26, 34.66], ["M9", 224.86, 34.66], ["M9", 278.86, 34.66],
+  ["M9", 25.06, 84.66], ["M9", 79.06, 84.66], ["M9", 127.66, 84.66], ["M9", 176.26, 84.66], ["M9", 224.86, 84.66], ["M9", 278.86, 84.66],
+  ["M9", 25.06, 134.66], ["M9", 79.06, 134.66], ["M9", 127.66, 134.66], ["M9", 176.26, 134.66], ["M9", 224.86, 134.66], ["M9", 278.86, 134.66],
+  ["M9", 25.06, 184.66], ["M9", 79.06, 184.66], ["M9", 127.66, 184.66], ["M9", 176.26, 184.66], ["M9", 224.86, 184.66], ["M9", 278.86, 184.66],
+]
+sources.VSS = [
+  ["M9", 54.76, 9.66], ["M9", 103.36, 9.66], ["M9", 151.96, 9.66], ["M9", 200.56, 9.66], ["M9", 254.56, 9.66],
+  ["M9", 54.76, 59.66], ["M9", 103.36, 59.66], ["M9", 151.96, 59.66], ["M9", 200.56, 59.66], ["M9", 254.56, 59.66],
+  ["M9", 54.76, 109.66], ["M9", 103.36, 109.66], ["M9", 151.96, 109.66], ["M9", 200.56, 109.66], ["M9", 254.56, 109.66],
+  ["M9", 54.76, 159.66], ["M9", 103.36, 159.66], ["M9", 151.96, 159.66], ["M9", 200.56, 159.66], ["M9", 254.56, 159.66],
+  ["M9", 54.76, 209.66], ["M9", 103.36, 209.66], ["M9", 151.96, 209.66], ["M9", 200.56, 209.66], ["M9", 254.56, 209.66],
+]
