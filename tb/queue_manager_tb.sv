@@ -252,6 +252,80 @@ module queue_manager_tb;
     end
   end
 
+  // posted-write buffer of bank 0 macro A, rebuilt from the port traffic while the limit case runs; the
+  // case keeps the bank 0 bypass FIFO full beforehand, so a freed cell of the macro is pushed exactly when
+  // no enqueue took a cell since the FIFO last filled
+  localparam int LIMIT_SPAN = 512;
+  localparam int LIMIT_ROOM = 4;
+  localparam int LIMIT_FIFO = 32;
+  bit limit_watch = 0;
+  int limit_start;
+  bit limit_writer[QUEUES];
+  bit limit_reader[QUEUES];
+  bit limit_write[LIMIT_SPAN];
+  bit limit_free[LIMIT_SPAN];
+  bit limit_free_macro[LIMIT_SPAN];
+  bit limit_read[LIMIT_SPAN];
+  bit limit_closed[LIMIT_SPAN];
+  int limit_entries;
+  int limit_routed;
+  int limit_fifo;
+  int limit_peak;
+  int limit_exact;
+  int limit_closures;
+
+  task automatic limit_begin(input int start);
+    limit_start = start;
+    for (int i = 0; i < LIMIT_SPAN; i++) begin
+      limit_write[i] = 0;
+      limit_free[i] = 0;
+      limit_free_macro[i] = 0;
+      limit_read[i] = 0;
+      limit_closed[i] = 0;
+    end
+    limit_entries = 0;
+    limit_routed = 0;
+    limit_fifo = LIMIT_FIFO;
+    limit_watch = 1;
+  endtask
+
+  always @(posedge clk) begin
+    int t;
+    int arriving;
+    bit push;
+    if (limit_watch && cycle >= limit_start && cycle - limit_start + 4 < LIMIT_SPAN) begin
+      t = cycle - limit_start;
+
+      // writes reach the crossbar in E3, a freed cell meets the FIFO a cycle after its accept, and a
+      // dequeue holds its macro in D2
+      if (enq_valid && enq_ready) begin
+        if (!limit_writer[enq_queue]) bench_error(cycle, $sformatf("buffer limit: enqueue of queue %0d in the window", enq_queue));
+        limit_write[t + 3] = 1;
+      end
+      if (free_valid && free_ready && free_cell[13:12] == 2'd0) begin
+        limit_free[t + 1] = 1;
+        limit_free_macro[t + 1] = !free_cell[11];
+      end
+      if (deq_valid && deq_ready && limit_reader[deq_queue]) limit_read[t + 2] = 1;
+
+      if (limit_closed[t] && (enq_ready === 1'b1 || free_ready === 1'b1))
+        bench_error(cycle, $sformatf("buffer limit: ports open (enq_ready %b free_ready %b) with %0d writes held for bank 0 macro A",
+                                     enq_ready, free_ready, limit_entries + limit_routed));
+
+      push = limit_free[t] && limit_fifo == LIMIT_FIFO;
+      arriving = int'(limit_write[t]) + int'(push && limit_free_macro[t]);
+      if (limit_entries + limit_routed + arriving > LIMIT_ROOM) begin
+        limit_closed[t + 2] = 1;
+        limit_closures++;
+      end
+      if (limit_entries + limit_routed == LIMIT_ROOM - 1 && arriving == 2) limit_exact++;
+      limit_fifo = limit_fifo + int'(limit_free[t] && !push) - int'(limit_write[t]);
+      limit_entries = limit_entries + limit_routed - int'(limit_entries != 0 && !limit_read[t]);
+      limit_routed = arriving;
+      if (limit_entries + limit_routed > limit_peak) limit_peak = limit_entries + limit_routed;
+    end
+  end
+
   function automatic void finish_bench();
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -598,6 +672,55 @@ module queue_manager_tb;
     empty_all("repeated empty dequeues");
     check_counters("directed");
     check_ecc(0, 0, "directed");
+
+    test_buffer_limit();
+  endtask
+
+  // bank 0 macro A read in every cycle while enqueue writes and free-list pushes fill its posted-write
+  // buffer up to the limit, the enqueue start moved by one cycle in each pass
+  task automatic test_buffer_limit();
+    int readers[$];
+    int writers[$];
+    int fillers[$];
+    int base;
+    traffic_defaults();
+    u_buffer.set_delay(2, 2);
+    init_command("buffer limit setup");
+    for (int q = 0; q < QUEUES; q++) begin
+      limit_reader[q] = 0;
+      limit_writer[q] = 0;
+      if (q % 2 == 0 && initial_turn(q) == 0) readers.push_back(q);
+      if (q % 2 == 0 && initial_turn(q) == 3) writers.push_back(q);
+      if (q % 2 == 1 && initial_turn(q) == 0) fillers.push_back(q);
+    end
+    foreach (readers[i]) limit_reader[readers[i]] = 1;
+    foreach (writers[i]) limit_writer[writers[i]] = 1;
+
+    // a cell each, so readers have their head and writers their bank 0 tail in macro A
+    foreach (readers[i]) u_source.push(readers[i], 1);
+    foreach (writers[i]) u_source.push(writers[i], 1);
+    foreach (fillers[i]) u_source.push(fillers[i], 1);
+    quiet("buffer limit setup");
+
+    limit_peak = 0;
+    limit_exact = 0;
+    limit_closures = 0;
+    for (int pass = 0; pass < 4; pass++) begin
+      // freed macro B cells of bank 0 fill its bypass FIFO
+      for (int i = 0; i < (pass == 0 ? 28 : 10); i++) u_scheduler.push(fillers.pop_front());
+      quiet("buffer limit fill");
+
+      base = cycle + 20;
+      limit_begin(base - 4);
+      for (int i = 0; i < 16; i++) u_scheduler.push(readers.pop_front(), i == 0 ? base : 0);
+      for (int i = 0; i < 6; i++) u_source.push(writers.pop_front(), 1, base + 7 + pass + 2 * i);
+      quiet("buffer limit");
+      limit_watch = 0;
+    end
+    $display("buffer limit: %0d closures, %0d at the exact limit, peak %0d writes held", limit_closures, limit_exact, limit_peak);
+    if (limit_exact == 0) bench_error(cycle, "buffer limit: no enqueue write and push met at the exact limit");
+    empty_all("buffer limit");
+    check_counters("buffer limit");
   endtask
 
   // multi-cell packets into a full buffer, with drops, truncations and a bank with no free cell
