@@ -76,8 +76,15 @@ module qm_fifo #(
       end
     end
 
-    assign head_data = entry_q[read_q];
-    assign next_data = entry_q[read_next];
+    // and-or selects, because a pointer can name a slot past a depth that is not a power of two
+    always_comb begin
+      head_data = '0;
+      next_data = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        head_data = head_data | (entry_q[i] & {WIDTH{read_q == POINTER_W'(i)}});
+        next_data = next_data | (entry_q[i] & {WIDTH{read_next == POINTER_W'(i)}});
+      end
+    end
   end else begin : gen_head_reg
     // the head sits in a register of its own, so head_data leaves a flop; a push into an empty or
     // draining fifo goes straight to it
@@ -89,6 +96,7 @@ module qm_fifo #(
     logic [WIDTH-1:0]     entry_q [BODY_DEPTH];
     logic [POINTER_W-1:0] write_q;
     logic [POINTER_W-1:0] read_q;
+    logic [WIDTH-1:0]     body_head;
     logic                 body_busy;
     logic                 head_open;
     logic                 body_push;
@@ -118,14 +126,22 @@ module qm_fifo #(
         entry_q[write_q] <= push_data;
       end
       if (body_pop) begin
-        head_q <= entry_q[read_q];
+        head_q <= body_head;
       end else if (head_open && push) begin
         head_q <= push_data;
       end
     end
 
+    // and-or select, because the pointer can name a slot past a body that is not a power of two
+    always_comb begin
+      body_head = '0;
+      for (int i = 0; i < BODY_DEPTH; i++) begin
+        body_head = body_head | (entry_q[i] & {WIDTH{read_q == POINTER_W'(i)}});
+      end
+    end
+
     assign head_data = head_q;
-    assign next_data = entry_q[read_q];
+    assign next_data = body_head;
   end
 
   // overflow and underflow
