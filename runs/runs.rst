@@ -1,0 +1,78 @@
+Runs
+====
+
+Each row is one flow run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C)
+with 5% OCV and the specification's uncertainty. Before the clock tree, clocks are ideal and
+parasitics are estimated from placement, so the slack is an estimate. Hold, overflow and DRC
+count are blank until the run reaches the stage that reports them. Figures that rest on the
+typical-only SRAM views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - cells (synth / placed)
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - r01
+     - before 08abe30
+     - placement
+     - 57,421 / 64,680
+     - +40.1
+     - 0
+     -
+     -
+     -
+     - 8,434
+     - `r01 <r01_first_netlist.rst>`_
+   * - r02
+     - bb4c18d
+     - placement
+     - 51,045 / 57,090
+     - +97.1
+     - 0
+     -
+     -
+     -
+     - 7,459
+     - `r02 <r02_bypass_depth.rst>`_
+   * - r03
+     - bb4c18d
+     - detailed route
+     - 51,045 / 57,090
+     - +39.6
+     - 0
+     - +1.5
+     - 0
+     - 747
+     - 7,459
+     - `r03 <r03_first_route.rst>`_
+   * - r04
+     - aef2b5b
+     - placement
+     - 47,989 / 54,536
+     - +16.8
+     - 0
+     -
+     -
+     -
+     -
+     - `r04 <r04_rtl_timing.rst>`_
+   * - r05
+     - a55aaee (flow of ae7414c)
+     - sign-off
+     - 47,989 / 56,490
+     - +100.8
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 8,347
+     - `r05 <r05_first_signoff.rst>`_
