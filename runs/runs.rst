@@ -76,3 +76,14 @@ typical-only SRAM views are estimates.
      - 0
      - 8,347
      - `r05 <r05_first_signoff.rst>`_
+   * - r06
+     - 8041cf7
+     - sign-off
+     - 48,430 / 55,011
+     - +90.1
+     - 0
+     - +7.1
+     - 0
+     - 0
+     -
+     - `r06 <r06_signoff_after_fixes.rst>`_

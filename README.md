@@ -4,7 +4,7 @@ The queue manager keeps the cell lists of one egress traffic-manager slice of a 
 switch: 512 queues of four 400G ports over 16,384 cells of 256 bytes, whose data sits in the
 neighbouring buffer block. Each queue is four interleaved sub-lists, one per next-pointer bank,
 so the block takes one enqueue and one dequeue every cycle at 900 MHz. It is a flat ASAP7 block
-of about 56,500 placed cells and 19 SRAM macros, floorplanned around its bank crossbar.
+of about 55,000 placed cells and 19 SRAM macros, floorplanned around its bank crossbar.
 
 <img src="runs/r05_routed.png" alt="routed layout" width="480">
 
@@ -17,23 +17,26 @@ centre with the dequeue loop, and the bypass FIFOs in the south strip.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C | 1.111 ns, uncertainty 30 ps, 5% OCV | +100.8 ps (func), +1,097 ps (shift), sign-off, extracted | RTL a55aaee, flow ae7414c, r05 |
-| hold at FF (and SS, TT) | uncertainty 8 ps | +3.7 ps (func), +2.7 ps (shift) | a55aaee, r05 |
+| setup at SS 0.63 V 100 C | 1.111 ns, uncertainty 30 ps, 5% OCV | +90.1 ps (func), sign-off, extracted | 8041cf7, r06 |
+| hold at FF (and SS, TT) | uncertainty 8 ps | +7.1 ps (func), +11.2 ps (shift) | 8041cf7, r06 |
 | sustained throughput, uniform queues and one queue | at least 855 M cells/s each way | 899.3 M cells/s each way in both runs | fa40fde, CI bench through sign-off |
 | latency without contention | enqueue address within 4 cycles, answer within 7 | 4 and 6 cycles (test=latency) | 310cdb5, bench |
 | outline | rectangle 1.4:1 from 56% starting utilization | die 308.7 x 221.9 um (1.39:1), core 304.3 x 217.6 um; not frozen | a55aaee, r05 |
-| placed cells | about 50,000 | 56,490 at BYPASS_DEPTH 32, the bound nearest the plan | a55aaee, r05 |
+| placed cells | about 50,000 | 55,011 at BYPASS_DEPTH 32, the bound nearest the plan | 8041cf7, r06 |
 | signal layers | M1 to M7, M8 and M9 for the top's power | signals on M2 to M7, none on M8 or M9 | a55aaee, r05 |
 | static IR drop | 3% per rail | 1.59% VDD, 1.94% VSS at 106 mW (TT) | a55aaee, r05 |
-| SLVT share | at most 32% of cells | 7.0% | a55aaee, r05 (place stage) |
-| loop slack through each next-pointer macro | none negative | worst +73.8 ps (bank 3 half 0), flow estimate before extraction | a55aaee, r05 |
-| sign-off at both corners | SIGNOFF PASS | SIGNOFF FAIL: bench, gatesim, coverage, mutants, structure, record | a55aaee, r05 |
+| SLVT share | at most 32% of cells | 4.3% | 8041cf7, r06 (place stage) |
+| loop slack through each next-pointer macro | none negative | worst +110.3 ps (bank 3 half 0), flow estimate before extraction | 8041cf7, r06 |
+| bench coverage | 90% of lines and branches | passed | 8041cf7, r06 |
+| sign-off at both corners | SIGNOFF PASS | not reached: gatesim fails 3 of 24 runs | 8041cf7, r06 |
 
-The design is not signed off. The run r05 was made on the RTL of a55aaee, before the fix that
-keeps empty dequeues off the macros (c014cf6), which its bench failure reflects. The RTL after
-that fix passes all twelve bench runs but has not been through layout and sign-off yet. RTL
-freeze is not declared, so the outline is still derived from the netlist. The SRAM views are
-typical only, so every figure that involves the macros' timing or power is an estimate.
+The design is not signed off. In r06 every timing, layout and RTL check that had finished
+passed, and the gate-level simulation failed in three runs, where a queue is left active after
+its last cell left; the cause is not found yet. The routing, DRC, IR and mutant checks of r06
+had not finished when this page was written, so those rows give r05, on the RTL before the
+empty-dequeue fix. RTL freeze is not declared, so the outline is still derived from the
+netlist. The SRAM views are typical only, so every figure that involves the macros' timing or
+power is an estimate.
 Open items are listed in signoff/pending.
 
 ## Repository
