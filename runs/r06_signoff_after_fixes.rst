@@ -50,6 +50,8 @@ Lines from the log::
     PASS  bench        16 of 16 items passed
     PASS  coverage     3 of 3 items passed
     PASS  power        4 of 4 items passed
+    PASS  routing      5 of 5 items passed
+    PASS  ir           2 of 2 items passed
     FAIL  gatesim      21 of 24 items passed
             fail synth/test=random,seed=1: fails from ones: queue 489 sent 2 empty events, expected 3
             fail synth/test=random,seed=2: fails from seed2: queue 492 sent 0 empty events, expected 1
@@ -61,6 +63,6 @@ starts in the simulator, so the cause lies between the RTL and the netlist or in
 that the RTL leaves without reset and that the netlist starts at another value. It is not
 found yet and stands in signoff/pending.
 
-Not finished when this record was written: routing, drc, ir, mutants, goals, record. The
-placement, LVS, grid and macro checks passed. The SRAM views are typical only, so the macro
+Not finished when this record was written: drc, mutants, goals, record. The placement, LVS,
+grid, macro, routing and IR checks passed. The SRAM views are typical only, so the macro
 timing and power are estimates.

@@ -32,9 +32,9 @@ centre with the dequeue loop, and the bypass FIFOs in the south strip.
 
 The design is not signed off. In r06 every timing, layout and RTL check that had finished
 passed, and the gate-level simulation failed in three runs, where a queue is left active after
-its last cell left; the cause is not found yet. The routing, DRC, IR and mutant checks of r06
-had not finished when this page was written, so those rows give r05, on the RTL before the
-empty-dequeue fix. RTL freeze is not declared, so the outline is still derived from the
+its last cell left; the cause is not found yet. The routing and IR checks of r06 passed, and its
+DRC and mutant checks had not finished when this page was written, so the layer and IR rows
+give r05's figures, on the RTL before the empty-dequeue fix. RTL freeze is not declared, so the outline is still derived from the
 netlist. The SRAM views are typical only, so every figure that involves the macros' timing or
 power is an estimate.
 Open items are listed in signoff/pending.
