@@ -425,20 +425,30 @@ module queue_manager_tb;
     end
   endtask
 
-  // wait until every request is answered and the buffer has freed what it holds
+  // wait until every request is answered, the buffer has freed what it holds and no event has been
+  // offered for 40 cycles. Events can queue inside the block for many cycles while the scheduler
+  // holds deq_evt_ready low, so a fixed wait after the last answer is not enough.
   task automatic quiet(input string label, input bit with_buffer = 1);
     int waited;
+    int still;
     waited = 0;
-    while (!(u_source.idle() && u_scheduler.idle() && u_score.outstanding_clear() && (!with_buffer || u_buffer.idle()))) begin
+    still = 0;
+    while (still < 40) begin
+      if (u_source.idle() && u_scheduler.idle() && u_score.outstanding_clear() && (!with_buffer || u_buffer.idle())
+          && deq_evt_valid == 2'b00) begin
+        still++;
+      end else begin
+        still = 0;
+      end
       cycles(1);
       waited++;
       if (waited > 20000) begin
-        bench_error(cycle, $sformatf("%s: traffic did not settle (source %0d scheduler %0d score %0d buffer %0d)", label,
-                                     u_source.idle(), u_scheduler.idle(), u_score.outstanding_clear(), u_buffer.idle()));
+        bench_error(cycle, $sformatf("%s: traffic did not settle (source %0d scheduler %0d score %0d buffer %0d events %b)", label,
+                                     u_source.idle(), u_scheduler.idle(), u_score.outstanding_clear(), u_buffer.idle(),
+                                     deq_evt_valid));
         return;
       end
     end
-    cycles(40);
     u_score.check_quiescent(label);
   endtask
 
@@ -494,6 +504,7 @@ module queue_manager_tb;
     rst_n = 0;
     axi_rst_n = 0;
     cycles(12);
+    $asserton(0, dut);
     #(period_ns * 0.3);
     rst_n = 1;
     axi_rst_n = 1;
@@ -1366,7 +1377,15 @@ module queue_manager_tb;
     check_counters("one queue rate");
   endtask
 
+  // registers hold their start state until the synchronous reset reaches them, so the design's
+  // own assertions are held off until the first reset has been in for twelve cycles
   initial begin
+    $assertoff(0, dut);
+    rst_n = 1;
+    axi_rst_n = 1;
+    #1ps;
+
+    // an asynchronous reset acts on its edge in simulation, so the pins start high and fall at once
     rst_n = 0;
     axi_rst_n = 0;
     scan_en = 0;
