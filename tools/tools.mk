@@ -47,3 +47,7 @@ tools:
 	  command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
 	  echo "$$tool: $$($$tool --version 2>&1 | head -1)"; \
 	done
+
+# scan shift and four-state simulations from an unknown start; the scripts fill in {top} and {files}
+SIM_THREADS ?= 4
+SIM_RUN = $(SIM) sim --threads $(SIM_THREADS) -nospecify --timescale 1ns/1ps --top {top} -f {files}
