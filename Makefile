@@ -22,29 +22,59 @@ reference:
 	python3 -m pytest -q tests
 
 signoff-ci:
-	signoff run signoff/queue_manager.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff-ci
+	signoff run signoff/queue_manager.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff-ci
 
 signoff-early: $(BUILD)/place/queue_manager.def
 	signoff run signoff/queue_manager.toml --early $< -j $(THREADS) --out $(BUILD)/signoff-early
 
-# the block rebuilt to GDS, then every check in both modes
+# the block rebuilt to GDS, every check of the sign-off command in both modes with its figures
+# recorded in runs/, then the project's own checks, which read the sign-off's parasitics
 signoff: final
-	signoff run signoff/queue_manager.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff
+	@status=0; \
+	signoff run signoff/queue_manager.toml -D build=$(BUILD) -j $(THREADS) --record --out $(BUILD)/signoff || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 # every step runs even after one has failed, so that a landing shows all its faults
+define run_steps
+@mkdir -p $(BUILD)
+@passed=0; failed=""; \
+for step in $(2); do \
+  start=$$(date +%s); \
+  if $(MAKE) --no-print-directory $$step; then result=passed; passed=$$((passed + 1)); \
+  else result=FAILED; failed="$$failed $$step"; fi; \
+  echo "$(1): $$step $$result in $$(($$(date +%s) - start)) s"; \
+done; \
+echo "$(1): $$passed passed, $$(echo $$failed | wc -w) failed"; \
+test -z "$$failed"
+endef
+
 CI_STEPS = tools reference signoff-ci place equiv-place signoff-early check_floorplan
 
 ci:
-	@mkdir -p $(BUILD)
-	@passed=0; failed=""; \
-	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then result=passed; passed=$$((passed + 1)); \
-	  else result=FAILED; failed="$$failed $$step"; fi; \
-	  echo "ci: $$step $$result in $$(($$(date +%s) - start)) s"; \
-	done; \
-	echo "ci: $$passed passed, $$(echo $$failed | wc -w) failed"; \
-	test -z "$$failed"
+	$(call run_steps,ci,$(CI_STEPS))
+
+# targets that the sign-off command leaves to the project
+CHECK_STEPS = targets loop-slack scan-shift four-state views
+
+checks:
+	$(call run_steps,checks,$(CHECK_STEPS))
+
+KIT_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+
+.PHONY: checks targets scan-shift four-state
+
+targets: $(BUILD)/final/queue_manager.def
+	python3 scripts/check_targets.py --build $(BUILD)
+
+scan-shift:
+	python3 scripts/scan_shift.py --netlist $(BUILD)/final/queue_manager.v --cells $(KIT_CELL_MODELS) \
+	  --models $(CELL_MODELS) --simulator '$(SIM_RUN)' --out $(BUILD)/scan-shift
+
+four-state:
+	python3 scripts/four_state_reset.py --rtl $(RTL_FILES) --netlist synth=$(SYNTH_NETLIST) \
+	  --netlist final=$(BUILD)/final/queue_manager.v --cells $(KIT_CELL_MODELS) --models $(CELL_MODELS) \
+	  --simulator '$(SIM_RUN)' --out $(BUILD)/four-state
 
 model:
 	$(MAKE) -C model model

@@ -25,30 +25,57 @@ proc read_clocked_timing {} {
 }
 
 # slack of the dequeue loop through each next-pointer macro: into its address and enables
-# from the head records (D2), and from its read data onwards (D3)
+# from the head records (D2), and from its read data onwards (D3). A macro without one of
+# these paths is cut off from the loop, so it stops the stage once the report is written.
 proc report_loop_slack {file} {
   set heads [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64" *head_mem*]
   set out [open $file w]
-  puts $out [format "%-48s %10s %10s %10s %10s" macro d2_ps d3_ps loop_ps hold_ps]
-  set worst_loop 1e9
+  puts $out [format "%-58s %10s %10s %10s %10s" macro d2_ps d3_ps loop_ps hold_ps]
+  set worst_loop none
+  set missing {}
   foreach ram [lsort [lmap cell [get_cells -hierarchical -filter "ref_name == fakeram7_2048x39"] {get_full_name $cell}]] {
     set inputs [get_pins -of_objects [get_cells $ram] -filter "direction == input && name != clk"]
     set d2 [path_slack [find_timing_paths -path_delay max -from $heads -to $inputs -scenes slow -sort_by_slack]]
     set d3 [path_slack [find_timing_paths -path_delay max -from [get_cells $ram] -scenes slow -sort_by_slack]]
     set hold [path_slack [find_timing_paths -path_delay min -to $inputs -scenes fast -sort_by_slack]]
-    set loop [expr {min($d2, $d3)}]
-    set worst_loop [expr {min($worst_loop, $loop)}]
-    puts $out [format "%-48s %10.1f %10.1f %10.1f %10.1f" $ram $d2 $d3 $loop $hold]
+    foreach {name figure} [list D2 $d2 D3 $d3 hold $hold] {
+      if {$figure eq "none"} {
+        lappend missing "$ram has no $name path"
+      }
+    }
+    if {$d2 eq "none" || $d3 eq "none"} {
+      set loop none
+    } else {
+      set loop [expr {min($d2, $d3)}]
+      if {$worst_loop eq "none" || $loop < $worst_loop} {
+        set worst_loop $loop
+      }
+    }
+    puts $out [format "%-58s %10s %10s %10s %10s" $ram [figure $d2] [figure $d3] [figure $loop] [figure $hold]]
   }
   close $out
+  if {[llength $missing] > 0} {
+    error "dequeue loop:\n[join $missing \n]"
+  }
+  if {$worst_loop eq "none"} {
+    error "dequeue loop: no next-pointer macro found"
+  }
   return $worst_loop
 }
 
+# the worst slack of the paths, or none where there is no path
 proc path_slack {paths} {
   if {[llength $paths] == 0} {
-    return 1e9
+    return none
   }
   return [sta::time_sta_ui [[lindex $paths 0] slack]]
+}
+
+proc figure {slack} {
+  if {$slack eq "none"} {
+    return none
+  }
+  return [format %.1f $slack]
 }
 
 # worst setup at the slow corner and hold at the fast one, into the stage's summary
@@ -56,7 +83,7 @@ proc write_summary {stage} {
   set summary [open $::build/$stage/summary.txt w]
   foreach {name side scene} {setup max slow hold min fast} {
     set paths [find_timing_paths -path_delay $side -scenes $scene -sort_by_slack]
-    puts $summary [format "%s_wns_ps %.1f" $name [path_slack $paths]]
+    puts $summary [format "%s_wns_ps %s" $name [figure [path_slack $paths]]]
     puts $summary [format "%s_tns_ps %.1f" $name [total_negative $side $scene]]
   }
   close $summary

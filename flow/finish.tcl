@@ -34,3 +34,7 @@ foreach flavour {L R SL} {
   lappend physical FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
 write_verilog -remove_cells $physical $build/final/$design.v
+
+# parasitics of the routed block for the views, by the platform's extraction rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final/$design.spef

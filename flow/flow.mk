@@ -80,3 +80,36 @@ $(BUILD)/final/queue_manager.def $(BUILD)/final/queue_manager.v: $(BUILD)/final/
 
 .PHONY: final
 final: $(BUILD)/final/queue_manager.gds
+
+# the dequeue loop through each next-pointer macro on the sign-off's parasitics, setup at the
+# slow corner and hold at the fast one; both corners run before either fails the target
+LOOP_SLACK_DIR = $(BUILD)/loop_slack
+
+.PHONY: loop-slack
+loop-slack: $(BUILD)/final/queue_manager.def
+	@mkdir -p $(LOOP_SLACK_DIR)
+	@rm -f $(LOOP_SLACK_DIR)/loop_slack_*.rpt
+	@status=0; for corner in SS FF; do \
+	  BUILD=$(BUILD) SDC=$(FLOW_SDC) LOOP_CORNER=$$corner $(PNR) flow/loop_slack.tcl \
+	    > $(LOOP_SLACK_DIR)/$$corner.log 2>&1 || { tail -12 $(LOOP_SLACK_DIR)/$$corner.log; status=1; }; \
+	  if [ -f $(LOOP_SLACK_DIR)/loop_slack_$$corner.rpt ]; then cat $(LOOP_SLACK_DIR)/loop_slack_$$corner.rpt; fi; \
+	done; exit $$status
+
+# hand-off views: each corner's timing model in a session of its own, and the abstract and pin
+# order from the slow one, on the parasitics that the final stage extracts
+VIEW_CORNERS = SS TT FF
+VIEW_SPEF ?= $(BUILD)/final/queue_manager.spef
+views_inputs = $(BUILD)/final/queue_manager.odb $(VIEW_SPEF) $(FLOW_COMMON) flow/abstract.tcl
+$(eval $(call content_stamp,$(BUILD)/views,$(views_inputs)))
+
+$(BUILD)/final/queue_manager.odb $(BUILD)/final/queue_manager.spef: $(BUILD)/final/queue_manager.gds
+
+$(BUILD)/final/queue_manager_%.lib: $(BUILD)/views/inputs.sha256
+	$(FLOW_ENV) CORNER=$* SPEF=$(VIEW_SPEF) $(PNR) flow/abstract.tcl > $(BUILD)/views/$*.log 2>&1 \
+	  || { tail -20 $(BUILD)/views/$*.log; rm -f $@; exit 1; }
+
+$(BUILD)/final/queue_manager.lef $(BUILD)/final/pin_order.txt: $(BUILD)/final/queue_manager_SS.lib
+
+.PHONY: views
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/queue_manager_$(corner).lib) \
+  $(BUILD)/final/queue_manager.lef $(BUILD)/final/pin_order.txt
