@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-The queue manager is one flat block with its macros inside. Its outline follows the netlist until
-RTL freeze, and its core is 306.6 x 219.2 um at present. It sits between the buffer block, whose
+The queue manager is one flat block with its macros inside. Its outline was fixed at RTL freeze:
+the die is 310.176 x 221.400 um (1.4:1) and the core 305.856 x 217.080 um, 2.16 um inside it. It sits between the buffer block, whose
 write side faces its west edge and whose read side faces its south edge, and the egress scheduler
 at its east edge. Port behaviour is specified in *Interface*.
 
@@ -85,28 +85,86 @@ Coordinates are in um from the lower-left corner of the core.
      - 7.5 + 50k, k = 0 to 4 (7.5 to 207.5)
      - 25
 
-Hand-off views
---------------
+Views
+-----
+
+The block is delivered as the views below, written to ``build/final/`` by ``make final`` and
+``make views`` from the routed database. The constraints are those of the repository
+(``constraints/func.sdc`` and ``constraints/shift.sdc``).
 
 .. list-table::
    :header-rows: 1
    :widths: 34 66
 
-   * - view
+   * - file
      - content
-   * - GDS
-     - routed block, macros merged
-   * - LEF abstract
-     - outline, pins and obstructions
-   * - Liberty timing model
-     - slow (SS, 0.63 V, 100 C) and fast corners, in both modes
-   * - netlist
-     - routed netlist with scan stitched
-   * - SPEF
-     - parasitics of the routed block
-   * - SDC
-     - ``func`` and ``shift`` modes, with the port budgets of the specification
-   * - pin order
-     - one list per edge
-   * - loop-slack report
-     - dequeue loop slack through each of the eight next-pointer macros
+   * - ``queue_manager.gds``
+     - routed layout, with the SRAMs as empty cells under their LEF names
+   * - ``queue_manager.v``
+     - routed netlist with scan stitched, without taps and fillers
+   * - ``queue_manager.spef``
+     - parasitics extracted from the routed layout with the platform's RC rules
+   * - ``queue_manager.lef``
+     - abstract with outline, signal pins, supply pins and obstructions
+   * - ``queue_manager_SS.lib``, ``queue_manager_TT.lib``, ``queue_manager_FF.lib``
+     - timing model of the functional mode, one for each corner
+   * - ``pin_order.txt``
+     - every signal pin with its edge, its position along the edge and its layer
+   * - ``loop_slack.rpt``
+     - dequeue loop slack through each of the eight next-pointer macros, from the flow; the
+       check on the sign-off parasitics writes ``build/loop_slack/loop_slack_SS.rpt`` and
+       ``loop_slack_FF.rpt``
+
+The abstract has the die's outline. Its signal pins lie on M4 on the west and east edges and on
+M5 on the south and north edges. ``VDD`` and ``VSS`` are pins made of the block's M9 straps. Every
+layer from M1 to M9 is obstructed over the whole outline, so the top routes no signal or supply
+across the block and connects its power on the M9 pins only. Each line of ``pin_order.txt`` gives
+the edge, the centre of the pin along it in um (from the bottom on the west and east edges, from
+the left on the south and north edges), the layer and the pin name, in order along each edge. The
+LEF carries no antenna values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - corner
+     - cells
+     - use
+   * - SS
+     - 0.63 V, 100 C
+     - setup
+   * - TT
+     - 0.70 V, 25 C
+     - typical
+   * - FF
+     - 0.77 V, 0 C
+     - hold
+
+The kit's SRAM views are typical only, so the three models take the same SRAM timing under the
+10% derates of the constraints, and every figure through a macro is an estimate. The kit has one
+set of RC rules, and one SPEF serves every corner.
+
+Each timing model is written in a session of its own that loads the cell libraries of its corner
+alone, because a session with several corners gives the fast model slow clock-to-output delays.
+The session reads the routed database, the extracted parasitics and the functional constraints
+with the clock tree built and the clocks propagated. The constraints are read without their
+``set_driving_cell`` line, because the drivers of the block's inputs belong to the top, and
+``scan_en`` is left free as in the layout flow. The abstract and the pin order are written in the
+SS session. No model of the shift mode is written.
+
+A model contains:
+
+- setup and hold at each data input against ``clk`` or ``axi_clk`` (``scan_en`` against both),
+- setup alone at ``rst_n`` and ``axi_rst_n``, whose hold is not timed,
+- no check at ``axi_wdata[15]`` and ``axi_wdata[31]``, which are not read,
+- clock to output at each output, early and late, over clock slew and load,
+- the minimum pulse width and the insertion delay of the block's clock tree at ``clk`` and
+  ``axi_clk``, and the minimum period at ``clk``.
+
+No path runs from an input to an output inside the block.
+
+The setup and hold values include the block's 5% OCV derates and no clock uncertainty. The
+clock-to-output delays and the insertion delay carry no derate and take the top's 5% cell derate
+like any other cell, so the top must not exempt the block from its cell derates. Pessimism
+removal inside the block is not carried into the model, so output paths at the top read up to
+23 ps more pessimistic than in the block's own analysis (run r06).

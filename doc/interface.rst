@@ -488,9 +488,12 @@ Resets
 ------
 
 No port accepts a transfer while the logic behind it is in reset. The readies of a domain's ports
-go low as soon as its reset pin falls, without a clock. Its valids go low at the second rising
-edge of its own clock after the pin falls, and its registers are reset at that edge too. The
-receivers of those valids are reset with the block, so they take nothing in those two cycles.
+go low as soon as its reset pin falls, without a clock. The core valids (``enq_addr_valid``,
+``deq_desc_valid``, ``deq_evt_valid``) go low at the third rising edge of ``clk`` after the pin falls,
+after the two synchronizer stages and one plain register, and the core registers are reset at that
+edge too. The receivers of those valids are reset with the block, so they take nothing in those
+three cycles. The AXI valids are gated by the reset itself and go low as soon as ``axi_rst_n``
+falls.
 
 A core reset alone (``rst_n``) clears the lists, the counters, the active map and the fatal
 status, and runs initialisation after it is released. The core ports stay closed until

@@ -379,9 +379,9 @@ chain ends on the first stage of a synchronizer. Reset synchronizer flops stay o
 Floorplan
 ---------
 
-The outline follows from the synthesized cell area and the macro area at 56% utilization and
-1.4:1. The floorplan script derives it from the netlist it reads, so it follows the RTL until RTL
-freeze. The figures below are those of the netlist of run *r02*.
+The outline was fixed at RTL freeze from the synthesized netlist of that commit, at 56% starting
+utilization in a die of 1.4:1. Utilization counts macros and standard cells over the core area,
+with cell areas from the LEF views, and the die adds a margin of 2.16 um on every side of the core.
 
 .. list-table::
    :header-rows: 1
@@ -393,18 +393,24 @@ freeze. The figures below are those of the netlist of run *r02*.
      - 27,096 um2
    * - 11 x 128x64, 11 x 8.36 x 33.6 um
      - 3,090 um2
-   * - standard cells after synthesis
-     - about 7,500 um2 (7,459)
+   * - standard cells after synthesis (48,449 cells)
+     - 6,996 um2
    * - sum
-     - 37,645 um2
+     - 37,182 um2
    * - core at 56% (sum / 0.56)
-     - 67,223 um2
-   * - 1.4:1 rectangle, sqrt(67,223 x 1.4) by sqrt(67,223 / 1.4)
-     - 306.8 x 219.1 um
+     - 66,396 um2
+   * - core height h for a 1.4:1 die, 1.4 (h + 4.32) = 66,396 / h + 4.32
+     - 217.16 um
+   * - core, rounded to whole row pairs (0.54 um) and sites (0.054 um)
+     - 305.856 x 217.080 um
+   * - die
+     - 310.176 x 221.400 um
 
-Rounded to whole row pairs and sites, the core is 306.6 x 219.2 um (67,220 um2, 56.0%).
+The core holds 66,395 um2, so the starting utilization is 56.00%, and the die is 1.401:1.
+The floorplan script holds these numbers, so a later netlist changes the utilization and not the
+outline.
 Utilization counts macros and standard cells over the core area. The next-pointer macros are
-166.6 um tall, so they stand upright in one row across the middle, with a strip of about 26.3 um
+166.6 um tall, so they stand upright in one row across the middle, with a strip of 25.24 um
 above and below. Macros of neighbouring columns stand back to back, so every pin edge faces a
 channel or a strip.
 
@@ -416,7 +422,7 @@ channel or a strip.
      - width
      - contents
    * - west strip
-     - 21.5 um
+     - 21.1 um
      - enqueue pipeline, ``enq_`` pins
    * - west records
      - 8.36 um
@@ -433,7 +439,7 @@ channel or a strip.
      - 54.65 um each
      - as banks 0 and 1
    * - east strip
-     - 21.5 um
+     - 21.1 um
      - answer and event FIFOs, status unit, ``deq_`` pins
 
 The two strips take what is left of the core width after the macro columns and the channels,
@@ -488,9 +494,9 @@ five delay cells placed on the register side of the address and data muxes.
 RTL freeze
 ~~~~~~~~~~
 
-The outline will be fixed at RTL freeze from the cell area of that synthesis at 56% utilization,
-and then joins the specification's limits. RTL freeze has not been declared, so the 306.6 x
-219.2 um above follows the current netlist.
+RTL freeze is declared on the RTL of the commit that fixed the outline, after the sign-off runs of
+the first full pass. A later RTL change needs a reason from a report, a review or a failing test,
+and is recorded with that reason.
 
 Timing budgets
 --------------

@@ -31,21 +31,24 @@ read_db $build/final/$design.odb
 # parasitics before the constraints, so that the port budgets count from the extracted tree
 read_spef $spef
 
-# every driver is annotated but those of nets without a load (unread macro outputs, carries)
+# drivers without parasitics must drive nothing (unread macro outputs, carries, open pins), or
+# the file is not of this layout
 set block [ord::get_db_block]
-set bare 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
-    incr bare
-  }
-}
-tee -variable annotation {report_parasitic_annotation}
+tee -variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially} $annotation -> partial]} {
   error "no count of annotated drivers:\n$annotation"
 }
-if {$unannotated > $bare || $partial > 0} {
-  error "$spef does not cover the layout, with $unannotated drivers bare ($bare nets have no load) and $partial in part"
+set bare {}
+foreach {line name} [regexp -all -inline -line {^ (\S+)$} $annotation] {
+  set driver [expr {[string match */* $name] ? [get_pins $name] : [get_ports $name]}]
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+    lappend bare $name
+  }
+}
+if {[llength $bare] > 0 || $partial > 0} {
+  error "$spef does not cover the layout: [llength $bare] loaded drivers bare, such as [lindex $bare 0], and $partial in part"
 }
 
 # the functional constraints without their input drivers, which belong to the top

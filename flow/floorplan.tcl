@@ -9,7 +9,10 @@ link_design $design
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# outline from the netlist: 56 % of a 1.4 to 1 core, macros included
+# outline fixed at RTL freeze: 6,996 um2 of cells and 30,186 um2 of macros at 56 %, in a die
+# of 1.4 to 1 around the core's margin
+set core_width 305.856
+set core_height 217.080
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -21,13 +24,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.56
-set aspect 1.4
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {2 * $row_height * round(sqrt($core_area / $aspect) / $row_height / 2)}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, starting utilization %.2f %%" \
+  $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]]
 
 # the margin is a whole number of rows, sites and M4 tracks
 set margin 2.160

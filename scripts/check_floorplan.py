@@ -128,8 +128,10 @@ def check_outline(report, design, masters):
         return None
     core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
     width, height = core[2] - core[0], core[3] - core[1]
-    report.check(abs(width / height - ASPECT) <= 0.02,
-                 f"outline: core {width:.2f} x {height:.2f} um, aspect {width / height:.3f} (target {ASPECT})")
+    die_width, die_height = design["die"][2] - design["die"][0], design["die"][3] - design["die"][1]
+    report.check(abs(die_width / die_height - ASPECT) <= 0.005,
+                 f"outline: die {die_width:.3f} x {die_height:.3f} um, aspect {die_width / die_height:.4f} "
+                 f"(target {ASPECT})")
     area = 0.0
     cells = 0
     unknown = sorted({master for master, _ in design["components"].values() if master not in masters})

@@ -34,10 +34,21 @@ The design is not signed off. In r06 every timing, layout and RTL check that had
 passed, and the gate-level simulation failed in three runs, where a queue is left active after
 its last cell left; the cause is not found yet. The routing and IR checks of r06 passed, and its
 DRC and mutant checks had not finished when this page was written, so the layer and IR rows
-give r05's figures, on the RTL before the empty-dequeue fix. RTL freeze is not declared, so the outline is still derived from the
-netlist. The SRAM views are typical only, so every figure that involves the macros' timing or
-power is an estimate.
+give r05's figures, on the RTL before the empty-dequeue fix. The SRAM views are typical only,
+so every figure that involves the macros' timing or power is an estimate.
 Open items are listed in signoff/pending.
+
+## RTL freeze
+
+RTL freeze is declared on the RTL of commit fa40fde, which is unchanged since. The outline was
+fixed from that RTL's synthesized netlist (48,449 cells, 6,996 um2, with 30,186 um2 of macros)
+at 56% starting utilization in a 1.4:1 die: die 310.176 x 221.400 um, core 305.856 x 217.080 um,
+2.16 um inside the die. The derivation is in the plan (Floorplan), and the floorplan script holds
+these numbers, so a later netlist moves the utilization and not the outline. A later RTL change
+needs a reason from a report, a review or a failing test, named in its commit.
+
+The design is one flat level, so flat timing across a hierarchy does not apply to it: the
+sign-off's timing already covers the whole block.
 
 ## Repository
 
