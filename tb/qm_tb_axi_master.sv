@@ -1,5 +1,6 @@
 module qm_tb_axi_master (
   input  logic        axi_clk,
+  input  logic        axi_rst_n,
   input  int          cycle,
   output logic        axi_awvalid,
   input  logic        axi_awready,
@@ -59,6 +60,50 @@ module qm_tb_axi_master (
   int waited;
   bit address_done;
   bit data_done;
+
+  // protocol monitor: a response needs a request that it answers, and a response offered stays
+  // offered and unchanged until it is taken
+  int writes_accepted;
+  int data_accepted;
+  int writes_answered;
+  int reads_accepted;
+  int reads_answered;
+  logic b_held;
+  logic [1:0] b_held_resp;
+  logic r_held;
+  logic [1:0] r_held_resp;
+  logic [31:0] r_held_data;
+
+  always @(posedge axi_clk) begin
+    if (!axi_rst_n) begin
+      writes_accepted <= 0;
+      data_accepted <= 0;
+      writes_answered <= 0;
+      reads_accepted <= 0;
+      reads_answered <= 0;
+      b_held <= 0;
+      r_held <= 0;
+    end else begin
+      if (axi_bvalid && writes_answered >= ((writes_accepted < data_accepted) ? writes_accepted : data_accepted))
+        bench_error(cycle, "AXI: BVALID with no write outstanding");
+      if (axi_rvalid && reads_answered >= reads_accepted)
+        bench_error(cycle, "AXI: RVALID with no read outstanding");
+      if (b_held && (!axi_bvalid || axi_bresp !== b_held_resp))
+        bench_error(cycle, "AXI: write response withdrawn or changed before it was taken");
+      if (r_held && (!axi_rvalid || axi_rresp !== r_held_resp || axi_rdata !== r_held_data))
+        bench_error(cycle, "AXI: read response withdrawn or changed before it was taken");
+      writes_accepted <= writes_accepted + (axi_awvalid && axi_awready);
+      data_accepted <= data_accepted + (axi_wvalid && axi_wready);
+      writes_answered <= writes_answered + (axi_bvalid && axi_bready);
+      reads_accepted <= reads_accepted + (axi_arvalid && axi_arready);
+      reads_answered <= reads_answered + (axi_rvalid && axi_rready);
+      b_held <= axi_bvalid && !axi_bready;
+      b_held_resp <= axi_bresp;
+      r_held <= axi_rvalid && !axi_rready;
+      r_held_resp <= axi_rresp;
+      r_held_data <= axi_rdata;
+    end
+  end
 
   initial begin
     axi_awvalid = 0;
