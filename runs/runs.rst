@@ -5,7 +5,8 @@ Each row is one flow run that decided something. Timing is at the slow corner (S
 with 5% OCV and the specification's uncertainty. Before the clock tree, clocks are ideal and
 parasitics are estimated from placement, so the slack is an estimate. Hold, overflow and DRC
 count are blank until the run reaches the stage that reports them. Figures that rest on the
-typical-only SRAM views are estimates.
+typical-only SRAM views are estimates. From r07 on, the sign-off command's figures of each whole
+run are also written to ``signoff.csv`` by its ``--record`` option.
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +88,14 @@ typical-only SRAM views are estimates.
      - 0
      -
      - `r06 <r06_signoff_after_fixes.rst>`_
+   * - r07
+     - f518ee6 (RTL of fa40fde)
+     - sign-off
+     - 48,449 / 55,786
+     - +130.2
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 8,398
+     - `r07 <r07_frozen_outline.rst>`_

@@ -4,11 +4,11 @@ The queue manager keeps the cell lists of one egress traffic-manager slice of a 
 switch: 512 queues of four 400G ports over 16,384 cells of 256 bytes, whose data sits in the
 neighbouring buffer block. Each queue is four interleaved sub-lists, one per next-pointer bank,
 so the block takes one enqueue and one dequeue every cycle at 900 MHz. It is a flat ASAP7 block
-of about 55,000 placed cells and 19 SRAM macros, floorplanned around its bank crossbar.
+of about 56,000 placed cells and 19 SRAM macros, floorplanned around its bank crossbar.
 
-<img src="runs/r05_routed.png" alt="routed layout" width="480">
+<img src="runs/r07_routed.png" alt="routed layout" width="480">
 
-The routed layout of run r05. The eight next-pointer macros stand in one row, bank by bank,
+The routed layout of run r07. The eight next-pointer macros stand in one row, bank by bank,
 each bank's two macros facing across the channel that holds its part of the crossbar. The tail
 and count macros sit at the west with the enqueue pipeline, the head-record macros in the
 centre with the dequeue loop, and the bypass FIFOs in the south strip.
@@ -17,25 +17,24 @@ centre with the dequeue loop, and the bypass FIFOs in the south strip.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C | 1.111 ns, uncertainty 30 ps, 5% OCV | +90.1 ps (func), sign-off, extracted | 8041cf7, r06 |
-| hold at FF (and SS, TT) | uncertainty 8 ps | +7.1 ps (func), +11.2 ps (shift) | 8041cf7, r06 |
-| sustained throughput, uniform queues and one queue | at least 855 M cells/s each way | 899.3 M cells/s each way in both runs | fa40fde, CI bench through sign-off |
-| latency without contention | enqueue address within 4 cycles, answer within 7 | 4 and 6 cycles (test=latency) | 310cdb5, bench |
-| outline | rectangle 1.4:1 from 56% starting utilization | die 308.7 x 221.9 um (1.39:1), core 304.3 x 217.6 um; not frozen | a55aaee, r05 |
-| placed cells | about 50,000 | 55,011 at BYPASS_DEPTH 32, the bound nearest the plan | 8041cf7, r06 |
-| signal layers | M1 to M7, M8 and M9 for the top's power | signals on M2 to M7, none on M8 or M9 | a55aaee, r05 |
-| static IR drop | 3% per rail | 1.59% VDD, 1.94% VSS at 106 mW (TT) | a55aaee, r05 |
-| SLVT share | at most 32% of cells | 4.3% | 8041cf7, r06 (place stage) |
-| loop slack through each next-pointer macro | none negative | worst +110.3 ps (bank 3 half 0), flow estimate before extraction | 8041cf7, r06 |
-| bench coverage | 90% of lines and branches | passed | 8041cf7, r06 |
-| sign-off at both corners | SIGNOFF PASS | not reached: gatesim fails 3 of 24 runs | 8041cf7, r06 |
+| setup at SS 0.63 V 100 C | 1.111 ns, uncertainty 30 ps, 5% OCV | +130.2 ps (func), sign-off, extracted | f518ee6, r07 |
+| hold at FF (and SS, TT) | uncertainty 8 ps | +6.0 ps (func), +6.4 ps (shift) | f518ee6, r07 |
+| sustained throughput, uniform queues and one queue | at least 855 M cells/s each way | 899.3 M cells/s each way in both runs | f518ee6, r07 |
+| latency without contention | enqueue address within 4 cycles, answer within 7 | 4 and 6 cycles (test=latency) | f518ee6, r07 |
+| outline | rectangle 1.4:1 from 56% starting utilization | die 310.176 x 221.400 um (1.401:1), core 305.856 x 217.080 um, 56.00% at the floorplan, fixed at RTL freeze | af7a816; f518ee6, r07 |
+| placed cells | about 50,000 | 55,786 at BYPASS_DEPTH 32, the bound nearest the plan; open | f518ee6, r07 |
+| signal layers | M1 to M7, M8 and M9 for the top's power | signals on M2 to M7, none on M8 or M9 | f518ee6, r07 |
+| static IR drop | 3% per rail | 1.63% VDD, 2.07% VSS at 106.2 mW (TT) | f518ee6, r07 |
+| SLVT share | at most 32% of cells | 7.7% | f518ee6, r07 |
+| loop slack through each next-pointer macro | none negative | worst setup +181.2 ps (bank 1 half 1, D3), worst hold +25.9 ps (bank 2 half 1), on the sign-off's parasitics | f518ee6, r07 |
+| bench coverage | 90% of lines and branches | 99.7% of lines, 98.9% of branches | f518ee6, r07 |
+| mutants | 85% of all, 70% of control | 26 of 30, 18 of 20 | f518ee6, r07 |
+| sign-off at both corners | SIGNOFF PASS | every check passed but record, whose pending row had nothing left to cover (row removed) | f518ee6, r07 |
 
-The design is not signed off. In r06 every timing, layout and RTL check that had finished
-passed, and the gate-level simulation failed in three runs, where a queue is left active after
-its last cell left; the cause is not found yet. The routing and IR checks of r06 passed, and its
-DRC and mutant checks had not finished when this page was written, so the layer and IR rows
-give r05's figures, on the RTL before the empty-dequeue fix. The SRAM views are typical only,
-so every figure that involves the macros' timing or power is an estimate.
+Every check of the sign-off command passed in r07 but the record check, which failed only
+because its pending row was left in while this run wrote the first figures. The placed cell
+count is 11.6% above the plan's 50,000 and stays open in signoff/pending. The SRAM views are
+typical only, so every figure that involves the macros' timing or power is an estimate.
 Open items are listed in signoff/pending.
 
 ## RTL freeze
@@ -71,8 +70,21 @@ sign-off's timing already covers the whole block.
 placement into build/, and `make final` on through the clock trees and routing to the GDS.
 `make ci` is the test command that CI runs: the reference model's tests, the bench and mutants
 through sign-off, the flow through placement, equivalence of the placed netlist with the RTL,
-the early sign-off and the floorplan check. `make signoff` rebuilds the block to GDS and runs
-the whole sign-off. `make model` runs the protocol models, outside CI.
+the early sign-off and the floorplan check. `make signoff` rebuilds the block to GDS, runs the
+whole sign-off with its figures recorded in runs/signoff.csv, and then `make checks`, the
+project's own checks of what the sign-off command does not measure:
+
+| target | check |
+|---|---|
+| `make targets` | starting utilization at the floorplan, utilization after routing, SLVT share, placed cell count, and the bench's enqueue and dequeue latency |
+| `make loop-slack` | setup (SS) and hold (FF) through each of the eight next-pointer macros on the sign-off's parasitics; a macro with no path fails |
+| `make scan-shift` | traces the 16 chains of the routed netlist and shifts a random pattern through all of them in simulation |
+| `make four-state` | runs the RTL and both netlists from an all-X start through both resets and holds every valid and ready known afterwards |
+| `make views` | writes the timing model of each corner, the LEF abstract and the pin order, and reads each back |
+
+Each was seen to fail on a doctored input (a swapped chain link, a cut reset, a widened core, a
+cut SPEF, a macro timing arc disabled, a missing file). `make model` runs the protocol models,
+outside CI.
 
 The sign-off command `signoff` is needed for `make ci` and `make signoff`, beside the
 synthesis, layout, simulation and equivalence tools that tools/README.rst lists, and
