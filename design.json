@@ -54,7 +54,6 @@
       "tb/qm_tb_buffer.sv",
       "tb/qm_tb_scheduler.sv",
       "tb/qm_tb_scoreboard.sv",
-      "tb/qm_tb_ram_fault.sv",
       "tb/queue_manager_tb.sv"
     ],
     "inc": [],

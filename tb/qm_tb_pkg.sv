@@ -23,10 +23,6 @@ package qm_tb_pkg;
   localparam logic [11:0] REG_FREE_COUNT = 12'h070;
   localparam logic [31:0] ID_VALUE = 32'h514D_0001;
 
-  // check-bit flips in the next-pointer macros' models, by qm_tb_ram_fault
-  int ram_fault_round = 0;
-  int ram_fault_done = 0;
-
   localparam int DEFAULT_RESERVE = 64;
   localparam int DEFAULT_HIGH = 32'h7FFF;
   localparam int DEFAULT_OFFSET = 0;

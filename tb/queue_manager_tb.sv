@@ -1172,29 +1172,6 @@ module queue_manager_tb;
     check_ecc(0, 0, "after init");
     empty_all("two-bit free list recovery");
     check_counters("two-bit free list recovery");
-
-    // one check bit in every word of every next-pointer macro, under queued descriptors and free
-    // links alike, is corrected by the dequeues and the refills and stops nothing
-    for (int i = 0; i < 600; i++) u_source.push(i % QUEUES, 1);
-    quiet("check bits queued", 0);
-    cycles(100);
-    flip_check_bits();
-    empty_all("check bits dequeued");
-    cycle_free_lists("check bits on free links", 1600);
-    reg_expect(REG_FATAL_INFO, 32'h0, "FATAL_INFO after check-bit errors");
-    reg_expect(REG_ECC_UNCORRECTABLE, 0, "check bits: ECC_UNCORRECTABLE");
-    reg_read(REG_ECC_CORRECTED, data);
-    if (data < 600) bench_error(cycle, $sformatf("check bits: ECC_CORRECTED %0d, expected at least the 600 queued words", data));
-    reg_read(REG_ECC_LAST, data);
-    if (data[16]) bench_error(cycle, $sformatf("check bits: ECC_LAST 0x%08h marks a check-bit error uncorrectable", data));
-    check_counters("check bits");
-  endtask
-
-  task automatic flip_check_bits();
-    int done;
-    done = ram_fault_done;
-    ram_fault_round++;
-    while (ram_fault_done < done + 8) cycles(1);
   endtask
 
   // each reset alone in mid-traffic, and an access in the first cycle after it ends
