@@ -124,9 +124,14 @@ caught and 18 of 20 in control logic. The survivors were 0 and 29 (a check-bit e
 uncorrectable, which the register interface cannot inject), 1 (a refill that hits a posted
 free-list push, which the refill rules do not let happen), 12 (the AXI reset synchronizer one
 stage shorter, which the specification's upper bound on the first transfer allows), 96 (which
-free-list half a bank prefers, which changes only which free cell is used next) and 100 (a write
-response without a write). The bench that follows r07 catches 0, 29 and 100, each shown by a
-mutant built by hand.
+free-list half a bank prefers, which changes only which free cell is used next) and 100 (the
+write response value computed in every cycle). After r07 the bench's AXI master checks that every
+response answers a request and stays unchanged until it is taken. A hand-built mutant that also
+raised BVALID without a write fails that check, but mutant 100 changes BRESP only while BVALID is
+low, where the protocol leaves it undefined, because no new write address is taken while a
+response waits. It stays a survivor, as the CI run on 77d9462 showed. A bound module that flipped
+check bits in the macro models caught 0 and 29, but the sign-off's design check fails a bench
+that reaches inside the design, so it was taken out and those two stay survivors too.
 
 The per-macro loop-slack report of this run, as ``make loop-slack`` wrote it for SS and FF, is
 kept in ``r07_loop_slack.rpt``.

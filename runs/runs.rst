@@ -99,3 +99,14 @@ run are also written to ``signoff.csv`` by its ``--record`` option.
      - 0
      - 8,398
      - `r07 <r07_frozen_outline.rst>`_
+   * - r08
+     - 77d9462 (RTL of fa40fde)
+     - sign-off, SIGNOFF PASS
+     - 48,449 / 55,786
+     - +130.2
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 8,398
+     - `r08 <r08_signed_off.rst>`_
