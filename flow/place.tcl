@@ -9,7 +9,9 @@ if {![check_setup -unconstrained_endpoints -no_clock -multiple_clock -generated_
   error "the constraints leave registers unclocked or endpoints unconstrained"
 }
 
-global_placement -timing_driven -density 0.60
+# the placer's buffering stays virtual: kept, it left about 5,000 buffers from rough placement,
+# 2,100 more cells after repair than buffering the placed design (runs r08 and r09)
+global_placement -timing_driven -density 0.60 -keep_resize_below_overflow 0
 estimate_parasitics -placement
 
 # a buffer at every port but the clocks; the flow leaves scan_en free, so it gets one too.
