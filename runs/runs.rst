@@ -110,3 +110,14 @@ run are also written to ``signoff.csv`` by its ``--record`` option.
      - 0
      - 8,398
      - `r08 <r08_signed_off.rst>`_
+   * - r09
+     - 553f976 (RTL of fa40fde)
+     - sign-off, SIGNOFF PASS
+     - 48,449 / 54,427
+     - +124.0
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 8,341
+     - `r09 <r09_placement_buffers.rst>`_

@@ -4,13 +4,12 @@ The queue manager keeps the cell lists of one egress traffic-manager slice of a 
 switch: 512 queues of four 400G ports over 16,384 cells of 256 bytes, whose data sits in the
 neighbouring buffer block. Each queue is four interleaved sub-lists, one per next-pointer bank,
 so the block takes one enqueue and one dequeue every cycle at 900 MHz. It is a flat ASAP7 block
-of about 56,000 placed cells and 19 SRAM macros, floorplanned around its bank crossbar.
+of about 54,000 placed cells and 19 SRAM macros, floorplanned around its bank crossbar.
 
-<img src="runs/r07_routed.png" alt="routed layout" width="480">
+<img src="runs/r09_routed.png" alt="routed layout" width="480">
 
-The routed layout of runs r07 and r08, whose DEFs are identical. The eight next-pointer macros
-stand in one row, bank by bank, each bank's two macros facing across the channel that holds its
-part of the crossbar. The tail
+The routed layout of run r09. The eight next-pointer macros stand in one row, bank by bank,
+each bank's two macros facing across the channel that holds its part of the crossbar. The tail
 and count macros sit at the west with the enqueue pipeline, the head-record macros in the
 centre with the dequeue loop, and the bypass FIFOs in the south strip.
 
@@ -18,29 +17,27 @@ centre with the dequeue loop, and the bypass FIFOs in the south strip.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C | 1.111 ns, uncertainty 30 ps, 5% OCV | +130.2 ps (func), sign-off, extracted | 77d9462, r08 |
-| hold at FF (and SS, TT) | uncertainty 8 ps | +6.0 ps (func), +6.4 ps (shift) | 77d9462, r08 |
-| sustained throughput, uniform queues and one queue | at least 855 M cells/s each way | 899.3 M cells/s each way in both runs | 77d9462, r08 |
-| latency without contention | enqueue address within 4 cycles, answer within 7 | 4 and 6 cycles (test=latency) | 77d9462, r08 |
-| outline | rectangle 1.4:1 from 56% starting utilization | die 310.176 x 221.400 um (1.401:1), core 305.856 x 217.080 um, 56.00% at the floorplan, fixed at RTL freeze | af7a816; 77d9462, r08 |
-| placed cells | about 50,000 | 55,786 at BYPASS_DEPTH 32, the bound nearest the plan; open | 77d9462, r08 |
-| signal layers | M1 to M7, M8 and M9 for the top's power | signals on M2 to M7, none on M8 or M9 | 77d9462, r08 |
-| static IR drop | 3% per rail | 1.63% VDD, 2.07% VSS at 106.2 mW (TT) | 77d9462, r08 |
-| SLVT share | at most 32% of cells | 7.7% | 77d9462, r08 |
-| loop slack through each next-pointer macro | none negative | worst setup +181.2 ps (bank 1 half 1, D3), worst hold +25.9 ps (bank 2 half 1), on the sign-off's parasitics | 77d9462, r08 |
-| bench coverage | 90% of lines and branches | 99.7% of lines, 98.9% of branches | 77d9462, r08 |
-| mutants | 85% of all, 70% of control | 26 of 30, 18 of 20 | 77d9462, r08 |
-| sign-off at both corners | SIGNOFF PASS | SIGNOFF PASS: 27 checks passed, none failed | 77d9462, r08 |
+| setup at SS 0.63 V 100 C | 1.111 ns, uncertainty 30 ps, 5% OCV | +124.0 ps (func), sign-off, extracted | 553f976, r09 |
+| hold at FF (and SS, TT) | uncertainty 8 ps | +4.5 ps (func and shift) | 553f976, r09 |
+| sustained throughput, uniform queues and one queue | at least 855 M cells/s each way | 899.3 M cells/s each way in both runs | 553f976, r09 |
+| latency without contention | enqueue address within 4 cycles, answer within 7 | 4 and 6 cycles (test=latency) | 553f976, r09 |
+| outline | rectangle 1.4:1 from 56% starting utilization | die 310.176 x 221.400 um (1.401:1), core 305.856 x 217.080 um, 56.00% at the floorplan, fixed at RTL freeze | af7a816; 553f976, r09 |
+| placed cells | about 50,000 | 54,427 (+8.9%) at BYPASS_DEPTH 32, the bound nearest the plan | 553f976, r09 |
+| signal layers | M1 to M7, M8 and M9 for the top's power | signals on M2 to M7, none on M8 or M9 | 553f976, r09 |
+| static IR drop | 3% per rail | 1.64% VDD, 2.10% VSS at 106.3 mW (TT) | 553f976, r09 |
+| SLVT share | at most 32% of cells | 7.6% | 553f976, r09 |
+| loop slack through each next-pointer macro | none negative | worst setup +168.8 ps (bank 1 half 0, D3), worst hold +21.8 ps (bank 1 half 1), on the sign-off's parasitics | 553f976, r09 |
+| bench coverage | 90% of lines and branches | 99.7% of lines, 98.9% of branches | 553f976, r09 |
+| mutants | 85% of all, 70% of control | 26 of 30, 18 of 20 | 553f976, r09 |
+| sign-off at both corners | SIGNOFF PASS | SIGNOFF PASS: 27 checks passed, none failed | 553f976, r09 |
 
-Run r08 on 77d9462 is signed off: `make signoff` from a fresh clone ended in SIGNOFF PASS,
-with lock, frozen, antenna, rebuilt, levels, faults and record not applicable (lock because a
-fresh clone has no locked limits beside it, where the working checkout's lock check passed, and
-record because that run wrote the figures). Run r07 on f518ee6, with the same RTL and flow, gave a
-byte-identical routed DEF and the same figures, and failed only on a pending row left in for
-the record check. Of the project's own checks, the placed cell count fails: 55,786 cells are
-11.6% above the plan's 50,000, and the item stays open in signoff/pending. The SRAM views are
-typical only, so every figure that involves the macros' timing or power is an estimate.
-Open items are listed in signoff/pending.
+Run r09 on 553f976 is signed off: `make signoff` from a fresh clone ended in SIGNOFF PASS, with
+lock, frozen, antenna, rebuilt, levels, faults and record not applicable (lock because a fresh
+clone has no locked limits beside it, where the working checkout's lock check passed, and
+record because that run wrote the figures), and every one of the project's own checks passed.
+r08 on 77d9462 was signed off too, with 55,786 placed cells; r09 keeps the placer's buffering
+virtual and lands at 54,427. The SRAM views are typical only, so every figure that involves the
+macros' timing or power is an estimate. No item is open, so signoff/pending is absent.
 
 ## RTL freeze
 
@@ -66,7 +63,7 @@ sign-off's timing already covers the whole block.
 | constraints/ | the functional and scan-shift constraints |
 | flow/, scripts/ | the layout scripts by stage, run by make, and the floorplan check |
 | tools/ | the tool commands, the synthesis script and their versions (see tools/README.rst) |
-| signoff/ | the sign-off configuration, the specification's limits and the open items |
+| signoff/ | the sign-off configuration, the specification's limits, and the open items (pending) when there are any |
 | runs/ | the table of runs and a record of each run that decided something |
 
 ## Building and testing
