@@ -95,3 +95,9 @@ min = 855.0
 [[goal]]
 figure = "bench_min_dequeue_mcells_per_s"
 min = 855.0
+
+# outline, fixed at RTL freeze: a 1.4:1 die around the core that the frozen netlist fills to
+# 56% (6,996 um2 of cells and 30,186 um2 of macros in 305.856 x 217.080 um, 2.16 um margin)
+[[goal]]
+figure = "die_area_um2"
+max = 68673.0
