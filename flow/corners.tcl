@@ -1,20 +1,5 @@
+set scenes {slow SS fast FF}
 source [file join [file dirname [info script]] setup.tcl]
-
-# fast corner, 0.77 V 0 C, beside the slow one of the setup; the SRAM views are typical
-# only and serve both, under the derates of the constraints
-set slow_libraries {}
-set fast_libraries {}
-foreach flavour {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    lappend slow_libraries [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_2*.lib*] 0]
-    set fast [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_FF_nldm_2*.lib*]] 0]
-    read_liberty $fast
-    lappend fast_libraries $fast
-  }
-}
-set macro_libraries [list $platform/lib/NLDM/fakeram7_2048x39.lib $platform/lib/NLDM/fakeregfile_128x64.lib]
-define_scene slow -liberty [concat $slow_libraries $macro_libraries]
-define_scene fast -liberty [concat $fast_libraries $macro_libraries]
 
 # the tree is estimated on M5, which has about a third of the platform's clock resistance
 proc read_clocked_timing {} {
@@ -79,8 +64,8 @@ proc figure {slack} {
 }
 
 # worst setup at the slow corner and hold at the fast one, into the stage's summary
-proc write_summary {stage} {
-  set summary [open $::build/$stage/summary.txt w]
+proc write_summary {stage {name summary.txt}} {
+  set summary [open $::build/$stage/$name w]
   foreach {name side scene} {setup max slow hold min fast} {
     set paths [find_timing_paths -path_delay $side -scenes $scene -sort_by_slack]
     puts $summary [format "%s_wns_ps %s" $name [figure [path_slack $paths]]]
@@ -95,4 +80,31 @@ proc total_negative {side scene} {
     set total [expr {$total + [sta::time_sta_ui [$path slack]]}]
   }
   return $total
+}
+
+# the record pins are left on M4 alone. The M5 track along a record's pin edge is the only
+# one that can take a via into its pins, and the stubs of neighbouring pins on it broke the
+# end-of-line rules where the pins crowd, so it is closed while the detailed router works
+proc close_record_pin_strips {} {
+  set block [ord::get_db_block]
+  set m5 [[ord::get_db_tech] findLayer M5]
+  set dbu [$block getDbUnitsPerMicron]
+  set pin_depth [expr {round(0.024 * $dbu)}]
+  set via_half [expr {round(0.012 * $dbu)}]
+  set pin_strips {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] in {MY R180}} {
+      set x0 [expr {[$box xMax] - $pin_depth}]
+      set x1 [expr {[$box xMax] + $via_half}]
+    } else {
+      set x0 [expr {[$box xMin] - $via_half}]
+      set x1 [expr {[$box xMin] + $pin_depth}]
+    }
+    lappend pin_strips [odb::dbObstruction_create $block $m5 $x0 [$box yMin] $x1 [$box yMax]]
+  }
+  return $pin_strips
 }

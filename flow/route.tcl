@@ -50,28 +50,7 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
 set antenna_violations [check_antennas -report_file $build/route/antenna_global.rpt]
 puts "antennas on the global routes: $antenna_violations"
 
-# the record pins are left on M4 alone. The M5 track along a record's pin edge is the only
-# one that can take a via into its pins, and the stubs of neighbouring pins on it broke the
-# end-of-line rules where the pins crowd, so it is closed for the detailed route
-set m5 [[ord::get_db_tech] findLayer M5]
-set dbu [$block getDbUnitsPerMicron]
-set pin_depth [expr {round(0.024 * $dbu)}]
-set via_half [expr {round(0.012 * $dbu)}]
-set pin_strips {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$inst getOrient] in {MY R180}} {
-    set x0 [expr {[$box xMax] - $pin_depth}]
-    set x1 [expr {[$box xMax] + $via_half}]
-  } else {
-    set x0 [expr {[$box xMin] - $via_half}]
-    set x1 [expr {[$box xMin] + $pin_depth}]
-  }
-  lappend pin_strips [odb::dbObstruction_create $block $m5 $x0 [$box yMin] $x1 [$box yMax]]
-}
+set pin_strips [close_record_pin_strips]
 
 # signals on M2 to M7, M1 for pin access only; M8 and M9 carry the supply alone
 file delete $build/route/drc.rpt

@@ -9,16 +9,34 @@ foreach flavour {L R SL} {
 }
 lappend lef_files $platform/lef/fakeram7_2048x39.lef $platform/lef/fakeregfile_128x64.lef
 
-# slow corner, 0.63 V 100 C
-foreach flavour {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_2*.lib*] 0]
+# cell libraries of one corner in three flavours, and the SRAM views, which are typical only
+# and serve every corner under the derates of the constraints
+proc corner_libraries {corner} {
+  set libraries {}
+  foreach flavour {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      lappend libraries [lindex [lsort [glob $::platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_2*.lib*]] 0]
+    }
   }
+  lappend libraries $::platform/lib/NLDM/fakeram7_2048x39.lib $::platform/lib/NLDM/fakeregfile_128x64.lib
+  return $libraries
 }
 
-# the kit's SRAM views are typical only
-read_liberty $platform/lib/NLDM/fakeram7_2048x39.lib
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+# the slow corner (0.63 V, 100 C) alone, or each scene that the stage names in ::scenes with
+# its own corner's libraries only: read without a corner, a second corner's cells replace the
+# first one's delays everywhere
+if {![info exists ::scenes]} {
+  foreach library [corner_libraries SS] {
+    read_liberty $library
+  }
+} else {
+  define_corners {*}[dict keys $::scenes]
+  dict for {scene corner} $::scenes {
+    foreach library [corner_libraries $corner] {
+      read_liberty -corner $scene $library
+    }
+  }
+}
 
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
