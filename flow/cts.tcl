@@ -106,20 +106,23 @@ detailed_placement
 estimate_parasitics -placement
 read_clocked_timing
 
-# axi_clk reaches fewer registers and so comes out earlier; buffers at its root bring
-# its mean arrival to that of clk, because the two clocks cross at every register of
-# the interface and share the port budgets' reference
-proc mean_arrival {clock} {
-  return [mean_clock_arrival $clock slow]
+# the two clocks cross at every register of the interface and share the port budgets'
+# reference, so buffers at the root of whichever arrives earlier bring its mean arrival to
+# that of the other. axi_clk reaches fewer registers and has so far been the early one.
+proc arrival_gap {} {
+  return [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axi_clk slow]}]
 }
-set gap [expr {[mean_arrival clk] - [mean_arrival axi_clk]}]
-puts [format "clock arrival before balance: clk %.1f ps, axi_clk %.1f ps" [mean_arrival clk] [mean_arrival axi_clk]]
+set gap [arrival_gap]
+puts [format "clock arrival before balance: clk %.1f ps, axi_clk %.1f ps" \
+  [mean_clock_arrival clk slow] [mean_clock_arrival axi_clk slow]]
+set early [expr {$gap > 0 ? "axi_clk" : "clk"}]
 set delay_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set count 0
-while {$gap > 10.0 && $count < 12} {
-  set root [[$block findBTerm axi_clk] getNet]
-  set buffer [odb::dbInst_create $block $delay_cell "clkbalance_axi_$count"]
-  set net [odb::dbNet_create $block "clkbalance_axi_${count}_net"]
+while {abs($gap) > 10.0 && $count < 12} {
+  set root [[$block findBTerm $early] getNet]
+  set name "clkbalance_${early}_$count"
+  set buffer [odb::dbInst_create $block $delay_cell $name]
+  set net [odb::dbNet_create $block "${name}_net"]
   $net setSigType CLOCK
   foreach load [$root getITerms] {
     $load disconnect
@@ -127,18 +130,25 @@ while {$gap > 10.0 && $count < 12} {
   }
   [$buffer findITerm A] connect $root
   [$buffer findITerm Y] connect $net
-  set pin [[lindex [[$block findBTerm axi_clk] getBPins] 0] getBBox]
+  set pin [[lindex [[$block findBTerm $early] getBPins] 0] getBBox]
   set core [$block getCoreArea]
-  $buffer setLocation [$pin xMin] [expr {min([$pin yMin], [$core yMax] - 2 * $dbu)}]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - 2 * $dbu)}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - 2 * $dbu)}]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   global_connect
   detailed_placement
   estimate_parasitics -placement
   read_clocked_timing
-  set gap [expr {[mean_arrival clk] - [mean_arrival axi_clk]}]
+  set last $gap
+  set gap [arrival_gap]
   incr count
+  if {($last > 0) != ($gap > 0)} {
+    break
+  }
 }
-puts [format "clock arrival after %d buffers: clk %.1f ps, axi_clk %.1f ps" $count [mean_arrival clk] [mean_arrival axi_clk]]
+puts [format "clock arrival after %d buffers on %s: clk %.1f ps, axi_clk %.1f ps" $count $early \
+  [mean_clock_arrival clk slow] [mean_clock_arrival axi_clk slow]]
 if {abs($gap) > 10.0} {
   error [format "clk and axi_clk still arrive %.1f ps apart" $gap]
 }
