@@ -7,9 +7,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails under every row, straps north-south on M5 and M7 and east-west on M6 and M8,
-# supply pins on M9 where the top's grid lands. These pitches hold 150 mW in 0.065 mm2
-# to 1 % static drop at 0.7 V from the bump map of the place stage; most of the drop
-# falls in the rails and M5, which is why M5 and M6 are the dense ones.
+# supply pins on M9 where the top's grid lands. Most of the drop falls in the rails and M5,
+# which is why M5 and M6 are the dense ones. The sign-off of run r09 read 1.64 % (VDD) and
+# 2.10 % (VSS) static drop at 106.3 mW, typical corner, from the bumps of the integration notes.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
