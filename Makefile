@@ -33,6 +33,8 @@ signoff: final
 	@status=0; \
 	signoff run signoff/queue_manager.toml -D build=$(BUILD) -j $(THREADS) --record --out $(BUILD)/signoff || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory timing-table || status=1; \
+	$(MAKE) --no-print-directory pictures || status=1; \
 	exit $$status
 
 # every step runs even after one has failed, so that a landing shows all its faults
@@ -55,7 +57,7 @@ ci:
 	$(call run_steps,ci,$(CI_STEPS))
 
 # targets that the sign-off command leaves to the project
-CHECK_STEPS = targets loop-slack scan-shift four-state views
+CHECK_STEPS = targets loop-slack scan-shift four-state views clocks
 
 checks:
 	$(call run_steps,checks,$(CHECK_STEPS))
@@ -75,6 +77,16 @@ four-state:
 	python3 scripts/four_state_reset.py --rtl $(RTL_FILES) --netlist synth=$(SYNTH_NETLIST) \
 	  --netlist final=$(BUILD)/final/queue_manager.v --cells $(KIT_CELL_MODELS) --models $(CELL_MODELS) \
 	  --simulator '$(SIM_RUN)' --out $(BUILD)/four-state
+
+# the pin tables of the integration notes, from the routed block of the run named by RUN
+.PHONY: pin-table timing-table
+pin-table:
+	$(if $(RUN),,$(error name the run of $(BUILD), as in RUN=r10))
+	python3 scripts/pin_table.py --build $(BUILD) --run $(RUN) --out doc/pin_order.rst
+
+# the flow's last slack against the sign-off's, worst endpoints of each side, for a run record
+timing-table: timing
+	python3 scripts/timing_table.py --build $(BUILD) > $(BUILD)/timing/against_signoff.rst
 
 model:
 	$(MAKE) -C model model

@@ -38,12 +38,7 @@ $(BUILD)/place/queue_manager.def $(BUILD)/place/queue_manager.v: $(BUILD)/place/
 equiv-place: $(BUILD)/place/queue_manager.v $(SYNTH_NETLIST)
 	$(EQUIV_RUN) $< $(BUILD)/place/equiv
 
-$(BUILD)/place/queue_manager.png: $(BUILD)/place/queue_manager.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen BUILD=$(BUILD) PICTURE_DEF=$< PICTURE_PNG=$@ \
-	  openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
-
-.PHONY: picture check_floorplan FORCE
-picture: $(BUILD)/place/queue_manager.png
+.PHONY: check_floorplan FORCE
 
 check_floorplan: $(BUILD)/place/queue_manager.def
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan/queue_manager.def \
@@ -54,12 +49,13 @@ FORCE:
 # clock tree, routing and the final views
 cts_inputs = $(BUILD)/place/queue_manager.odb $(FLOW_COMMON) flow/corners.tcl flow/cts.tcl
 route_inputs = $(BUILD)/cts/queue_manager.odb $(FLOW_COMMON) flow/corners.tcl flow/route.tcl
-$(foreach stage,cts route,$(eval $(call flow_stage,$(stage))))
+eco_inputs = $(BUILD)/route/queue_manager.odb $(FLOW_COMMON) flow/corners.tcl flow/eco.tcl flow/extract.tcl
+$(foreach stage,cts route eco,$(eval $(call flow_stage,$(stage))))
 
 $(BUILD)/cts/queue_manager.def: $(BUILD)/cts/queue_manager.odb
 $(BUILD)/route/queue_manager.def: $(BUILD)/route/queue_manager.odb
 
-final_inputs = $(BUILD)/route/queue_manager.odb $(FLOW_COMMON) flow/corners.tcl flow/finish.tcl flow/gds.py
+final_inputs = $(BUILD)/eco/queue_manager.odb $(FLOW_COMMON) flow/finish.tcl flow/gds.py
 $(eval $(call content_stamp,$(BUILD)/final,$(final_inputs)))
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -102,7 +98,26 @@ VIEW_SPEF ?= $(BUILD)/final/queue_manager.spef
 views_inputs = $(BUILD)/final/queue_manager.odb $(VIEW_SPEF) $(FLOW_COMMON) flow/abstract.tcl
 $(eval $(call content_stamp,$(BUILD)/views,$(views_inputs)))
 
-$(BUILD)/final/queue_manager.odb $(BUILD)/final/queue_manager.spef: $(BUILD)/final/queue_manager.gds
+$(BUILD)/final/queue_manager.odb: $(BUILD)/final/queue_manager.gds
+
+# parasitics of the routed block by the open extractor, which gives the sign-off's own
+$(BUILD)/final/queue_manager.spef: $(BUILD)/final/queue_manager.def flow/extract.tcl
+	EXTRACT_DEF=$< EXTRACT_SPEF=$@ openroad -exit -no_splash flow/extract.tcl > $(BUILD)/final/extract.log 2>&1 \
+	  || { tail -20 $(BUILD)/final/extract.log; rm -f $@; exit 1; }
+
+# the flow's last timing: each mode at the slow and the fast corner, in sessions of one corner,
+# on the extracted parasitics
+TIMING_MODES = func shift
+TIMING_CORNERS = SS FF
+TIMING_TABLES = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(BUILD)/timing/$(mode)/$(corner).tsv))
+
+$(BUILD)/timing/%.tsv: $(BUILD)/final/queue_manager.spef $(BUILD)/final/queue_manager.odb flow/timing.tcl flow/setup.tcl
+	@mkdir -p $(@D)
+	BUILD=$(BUILD) SDC=constraints/$(notdir $(*D)).sdc MODE=$(notdir $(*D)) CORNER=$(*F) SPEF=$< \
+	  $(PNR) flow/timing.tcl > $(BUILD)/timing/$*.log 2>&1 || { tail -20 $(BUILD)/timing/$*.log; rm -f $@; exit 1; }
+
+.PHONY: timing
+timing: $(TIMING_TABLES)
 
 $(BUILD)/final/queue_manager_%.lib: $(BUILD)/views/inputs.sha256
 	$(FLOW_ENV) CORNER=$* SPEF=$(VIEW_SPEF) $(PNR) flow/abstract.tcl > $(BUILD)/views/$*.log 2>&1 \
@@ -113,3 +128,38 @@ $(BUILD)/final/queue_manager.lef $(BUILD)/final/pin_order.txt: $(BUILD)/final/qu
 .PHONY: views
 views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/queue_manager_$(corner).lib) \
   $(BUILD)/final/queue_manager.lef $(BUILD)/final/pin_order.txt
+
+# clock figures of the routed block on the sign-off's parasitics, one session per corner;
+# every corner runs before one that failed stops the target
+CLOCKS_DIR ?= $(BUILD)/clocks
+CLOCK_CORNERS = SS TT FF
+
+.PHONY: clocks
+clocks: $(BUILD)/final/queue_manager.def
+	@mkdir -p $(CLOCKS_DIR)
+	@rm -f $(CLOCKS_DIR)/clocks_*.rpt $(CLOCKS_DIR)/clocks_*.tsv $(CLOCKS_DIR)/summary.txt
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+	  BUILD=$(BUILD) SDC=constraints/func.sdc CORNER=$$corner OUT=$(CLOCKS_DIR) $(if $(CLOCKS_SPEF),SPEF=$(CLOCKS_SPEF)) \
+	    $(PNR) flow/clocks.tcl > $(CLOCKS_DIR)/$$corner.log 2>&1 || { tail -12 $(CLOCKS_DIR)/$$corner.log; status=1; }; \
+	done; \
+	if [ -f $(CLOCKS_DIR)/summary.txt ]; then cat $(CLOCKS_DIR)/summary.txt; fi; exit $$status
+
+# layout pictures of the routed block: its floorplan, and the global route's usage map.
+# The heat map fills only in the GUI, so openroad runs it offscreen.
+PICTURES ?= $(BUILD)/pictures
+
+$(BUILD)/groute/queue_manager.odb: $(BUILD)/route/queue_manager.odb
+
+$(PICTURES)/gcell_usage.txt: $(BUILD)/groute/queue_manager.odb flow/setup.tcl flow/congestion.tcl
+	@mkdir -p $(@D)
+	BUILD=$(BUILD) PICTURE_DIR=$(PICTURES) $(PNR) flow/congestion.tcl > $(PICTURES)/congestion.log 2>&1 \
+	  || { tail -20 $(PICTURES)/congestion.log; rm -f $@; exit 1; }
+
+$(PICTURES)/floorplan.png $(PICTURES)/congestion.png &: $(BUILD)/final/queue_manager.def \
+  $(PICTURES)/gcell_usage.txt flow/setup.tcl flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen BUILD=$(BUILD) PICTURE_DIR=$(PICTURES) \
+	  openroad -gui -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(PICTURES)/picture.log 2>&1 \
+	  || { tail -20 $(PICTURES)/picture.log; rm -f $(PICTURES)/floorplan.png $(PICTURES)/congestion.png; exit 1; }
+
+.PHONY: pictures
+pictures: $(PICTURES)/floorplan.png $(PICTURES)/congestion.png
