@@ -1,30 +1,19 @@
-source [file join [file dirname [info script]] setup.tcl]
-
 set corner $::env(CORNER)
 if {$corner ni {SS TT FF}} {
   error "CORNER is $corner, and must be SS, TT or FF"
 }
+
+# one scene, with this corner's libraries alone
+set scenes [list $corner $corner]
+source [file join [file dirname [info script]] setup.tcl]
+set corner_libraries [corner_libraries $corner]
+
 set spef $::env(SPEF)
 foreach input [list $build/final/$design.odb $spef $::env(SDC)] {
   if {![file isfile $input] || [file size $input] == 0} {
     error "$input is missing or empty"
   }
 }
-
-# one scene of this corner's libraries alone, beside the slow ones that the setup has read.
-# The SRAM views are typical only and serve every corner.
-set corner_libraries {}
-foreach flavour {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    set library [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_2*.lib*]] 0]
-    if {$corner ne "SS"} {
-      read_liberty $library
-    }
-    lappend corner_libraries $library
-  }
-}
-lappend corner_libraries $platform/lib/NLDM/fakeram7_2048x39.lib $platform/lib/NLDM/fakeregfile_128x64.lib
-define_scene $corner -liberty $corner_libraries
 
 read_db $build/final/$design.odb
 
