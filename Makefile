@@ -7,6 +7,7 @@ BYPASS_DEPTH ?= 32
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 
 .PHONY: all lint bench model reference signoff-ci signoff-early signoff ci clean
 

@@ -1,75 +1,50 @@
-set corner $::env(CORNER)
-if {$corner ni {SS TT FF}} {
-  error "CORNER is $corner, and must be SS, TT or FF"
-}
-
-# one scene, with this corner's libraries alone
-set scenes [list $corner $corner]
-source [file join [file dirname [info script]] setup.tcl]
-set corner_libraries [corner_libraries $corner]
-
-set spef $::env(SPEF)
-foreach input [list $build/final/$design.odb $spef $::env(SDC)] {
+source [file join [file dirname [info script]] views.tcl]
+set signoff $::env(SIGNOFF)/timing/$mode/$corner
+foreach input [list $::env(SDC) $signoff/effective.sdc $signoff/sta.tsv] {
   if {![file isfile $input] || [file size $input] == 0} {
     error "$input is missing or empty"
   }
 }
-
-read_db $build/final/$design.odb
-
-# parasitics before the constraints, so that the port budgets count from the extracted tree
-read_spef $spef
-
-# drivers without parasitics must drive nothing (unread macro outputs, carries, open pins), or
-# the file is not of this layout
+open_block $::env(SPEF)
 set block [ord::get_db_block]
-tee -variable annotation {report_parasitic_annotation -report_unannotated}
-if {![regexp {Found (\d+) unannotated} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially} $annotation -> partial]} {
-  error "no count of annotated drivers:\n$annotation"
-}
-set bare {}
-foreach {line name} [regexp -all -inline -line {^ (\S+)$} $annotation] {
-  set driver [expr {[string match */* $name] ? [get_pins $name] : [get_ports $name]}]
-  set net [get_nets -quiet -of_objects $driver]
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
-    lappend bare $name
-  }
-}
-if {[llength $bare] > 0 || $partial > 0} {
-  error "$spef does not cover the layout: [llength $bare] loaded drivers bare, such as [lindex $bare 0], and $partial in part"
-}
 
-# the functional constraints without their input drivers, which belong to the top
-file mkdir $build/views/$corner
+# The mode's constraints without their input drivers, which belong to the top. The flow leaves
+# scan_en free, so it is held as in the sign-off's constraints of this mode.
 set sdc [open $::env(SDC)]
 set constraints [read $sdc]
 close $sdc
-set undriven [regsub -all -line {^[ \t]*set_driving_cell\M(?:[^\n]*\\\n)*[^\n]*$} $constraints {}]
-set ::env(SDC) $build/views/$corner/func.sdc
+set driver_pattern {^[ \t]*set_driving_cell\M(?:[^\n]*\\\n)*[^\n]*$}
+set drivers [regexp -all -inline -line $driver_pattern $constraints]
+set ::env(SDC) $work/constraints.sdc
 set sdc [open $::env(SDC) w]
-puts -nonewline $sdc $undriven
+puts -nonewline $sdc [regsub -all -line $driver_pattern $constraints {}]
 close $sdc
+set file [open $signoff/effective.sdc]
+set held [regexp -all -inline -line {^set_case_analysis .*$} [read $file]]
+close $file
+foreach line $held {
+  eval $line
+}
 
+# the block's constraints for the top, read before the tree counts, so against ideal clocks
+if {$corner eq "SS"} {
+  read_timing_setup
+  write_sdc -digits 4 $handoff/${design}_$mode.sdc
+}
+
+# timing model on the built tree, read back
 set ::clock_tree_built 1
 read_timing_setup
 set_propagated_clock [all_clocks]
-
-# port paths, to compare with the model
-report_checks -path_delay max -from [all_inputs] -format end -group_path_count 5
-report_checks -path_delay min -from [all_inputs] -format end -group_path_count 5
-report_checks -path_delay max -to [all_outputs] -format end -group_path_count 5
-report_checks -path_delay min -to [all_outputs] -format end -group_path_count 5
-
-# timing model, read back
-file mkdir $build/final
-set model $build/final/${design}_$corner.lib
-write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design $model
+set name ${design}_${mode}_$corner
+set model $handoff/$name.lib
+write_timing_model -scene $corner -library_name $name -cell_name $design $model
 if {![file isfile $model] || [file size $model] == 0} {
   error "$model was not written"
 }
 
 # the model is headed 0.7 V and 25 C at every corner, so it takes the cells' own conditions
+set corner_libraries [corner_libraries $corner]
 set cells [open [lindex $corner_libraries 0]]
 if {[string match *.gz [lindex $corner_libraries 0]]} {
   zlib push gunzip $cells
@@ -90,27 +65,45 @@ set file [open $model w]
 puts -nonewline $file $text
 close $file
 
-read_liberty $model
+read_liberty -corner $corner $model
 set ports 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} {
     incr ports
   }
 }
-set model_pins [llength [get_lib_pins ${design}_$corner/$design/*]]
+set model_pins [llength [get_lib_pins $name/$design/*]]
 if {$model_pins != $ports} {
   error "$model has $model_pins pins for $ports ports"
 }
 puts "timing model: $model, $model_pins pins"
 
-if {$corner ne "SS"} {
+# With the drivers back, the clock arrival at each register that the sign-off's port budgets
+# follow, early and late, for the comparison of the model with the sign-off
+foreach line $drivers {
+  eval $line
+}
+set file [open $signoff/sta.tsv]
+set references [regexp -all -inline -line {^reference\t(\S+)\t(\S+)\t\S+$} [read $file]]
+close $file
+set out [open $work/reference.tsv w]
+foreach {line clock pin} $references {
+  tee -variable arrival [list report_arrival -digits 6 [get_pins $pin]]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $arrival -> early late]} {
+    error "no rising arrival of $clock at $pin:\n$arrival"
+  }
+  puts $out [join [list $clock $pin $early $late] \t]
+}
+close $out
+
+if {$mode ne "func" || $corner ne "SS"} {
   exit
 }
 
-# abstract and pin order in the slow session only, since they hold no timing. Every layer is
-# closed over the whole outline, because the block routes M1 to M7 and has its own grid on M8
-# and M9.
-set abstract $build/final/$design.lef
+# abstract and pin order in the functional slow session only, since they hold no timing. Every
+# layer is closed over the whole outline, because the block routes M1 to M7 and has its own
+# grid on M8 and M9.
+set abstract $handoff/$design.lef
 write_abstract_lef -bloat_occupied_layers $abstract
 if {![file isfile $abstract] || [file size $abstract] == 0} {
   error "$abstract was not written"
@@ -119,16 +112,6 @@ read_lef -library $abstract
 set master [[ord::get_db] findMaster $design]
 if {$master eq "NULL" || [llength [$master getMTerms]] != [llength [$block getBTerms]]} {
   error "$abstract does not read back with the [llength [$block getBTerms]] pins of the block"
-}
-foreach mterm [$master getMTerms] {
-  set layers [expr {[$mterm getSigType] in {POWER GROUND} ? {M9} : {M4 M5 M6 M7}}]
-  foreach mpin [$mterm getMPins] {
-    foreach box [$mpin getGeometry] {
-      if {[[$box getTechLayer] getName] ni $layers} {
-        error "$abstract has [$mterm getName] on [[$box getTechLayer] getName]"
-      }
-    }
-  }
 }
 puts "abstract: $abstract, [llength [$master getMTerms]] pins"
 
@@ -157,7 +140,7 @@ foreach bterm [$block getBTerms] {
     error "[$bterm getName] is not on an edge of the die"
   }
 }
-set order [open $build/final/pin_order.txt w]
+set order [open $handoff/pin_order.txt w]
 dict for {edge pins} $edges {
   foreach pin [lsort -real -index 0 $pins] {
     puts $order [format "%-6s %9.3f %-3s %s" $edge {*}$pin]

@@ -91,13 +91,6 @@ loop-slack: $(BUILD)/final/queue_manager.def
 	  if [ -f $(LOOP_SLACK_DIR)/loop_slack_$$corner.rpt ]; then cat $(LOOP_SLACK_DIR)/loop_slack_$$corner.rpt; fi; \
 	done; exit $$status
 
-# hand-off views: each corner's timing model in a session of its own, and the abstract and pin
-# order from the slow one, on the parasitics that the final stage extracts
-VIEW_CORNERS = SS TT FF
-VIEW_SPEF ?= $(BUILD)/final/queue_manager.spef
-views_inputs = $(BUILD)/final/queue_manager.odb $(VIEW_SPEF) $(FLOW_COMMON) flow/abstract.tcl
-$(eval $(call content_stamp,$(BUILD)/views,$(views_inputs)))
-
 $(BUILD)/final/queue_manager.odb: $(BUILD)/final/queue_manager.gds
 
 # parasitics of the routed block by the open extractor, which gives the sign-off's own
@@ -118,16 +111,6 @@ $(BUILD)/timing/%.tsv: $(BUILD)/final/queue_manager.spef $(BUILD)/final/queue_ma
 
 .PHONY: timing
 timing: $(TIMING_TABLES)
-
-$(BUILD)/final/queue_manager_%.lib: $(BUILD)/views/inputs.sha256
-	$(FLOW_ENV) CORNER=$* SPEF=$(VIEW_SPEF) $(PNR) flow/abstract.tcl > $(BUILD)/views/$*.log 2>&1 \
-	  || { tail -20 $(BUILD)/views/$*.log; rm -f $@; exit 1; }
-
-$(BUILD)/final/queue_manager.lef $(BUILD)/final/pin_order.txt: $(BUILD)/final/queue_manager_SS.lib
-
-.PHONY: views
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/queue_manager_$(corner).lib) \
-  $(BUILD)/final/queue_manager.lef $(BUILD)/final/pin_order.txt
 
 # clock figures of the routed block on the sign-off's parasitics, one session per corner;
 # every corner runs before one that failed stops the target
