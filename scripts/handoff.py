@@ -27,9 +27,13 @@ TOLERANCE_PS = 1.0
 # to 7 ps on one path of run r09, on identical parasitics). A larger gap points at a setting that
 # differs.
 TIMER_GAP_PS = 10.0
-# The model writer makes this check tighter than the block's worst path at every corner (by 19 ps
-# at SS on run r09). The error is on the safe side, and no other port shows it.
-WRITER_MARGINS_PS = {("deq_evt_ready", "min"): 25.0}
+# The model writer times two inputs of the gate in front of this register faster than the timer
+# of the same session does (an OA331 on run r09, whose fall from one input it puts at 33 ps
+# against 52 ps at SS, below every entry of that arc's tables). With those two arcs cut, the model
+# agrees with the block to 0.01 ps at every corner. The error is on the safe side, so it is
+# accepted where the sign-off and the block both find the worst path from the port at this
+# register and the model is the tighter.
+WRITER_ENDPOINTS = {("deq_evt_ready", "min"): "u_status.u_event_fifo.valid_q$_SDFFE_PP0P_/D"}
 
 
 class Fault(Exception):
@@ -416,8 +420,9 @@ def compare_model(args, mode, corner):
         # model's clock pin, which counts the tree
         if signed and signed[1] == "recovery" and port in unlatched and step > 0:
             causes.append(f"reset bound: the model counts the clock arrival ({step:+.1f} ps)")
-        elif key in WRITER_MARGINS_PS and -WRITER_MARGINS_PS[key] <= step < 0:
-            causes.append(f"model writer: its check is {-step:.1f} ps tighter than the block's worst path")
+        elif (key in WRITER_ENDPOINTS and step < 0 and by_end.get((WRITER_ENDPOINTS[key], side), (0, ""))[1] == port
+              and block[key][2:] == signed_block[key][2:] == (port, WRITER_ENDPOINTS[key])):
+            causes.append(f"model writer: {-step:.1f} ps tighter than the block's worst path, to {block[key][3]}")
         else:
             unexplained["the model", "from the block"] = step
         unexplained["the views' parasitics", "from the sign-off's"] = block[key][0] - signed_block[key][0]
