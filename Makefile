@@ -29,13 +29,26 @@ signoff-early: $(BUILD)/place/queue_manager.def
 	signoff run signoff/queue_manager.toml --early $< -j $(THREADS) --out $(BUILD)/signoff-early
 
 # the block rebuilt to GDS, every check of the sign-off command in both modes with its figures
-# recorded in runs/, then the project's own checks, which read the sign-off's parasitics
+# recorded in runs/, then the project's own checks, which read the sign-off's parasitics. A
+# release takes SIGNOFF_FLAGS=--release, which compares the figures with runs/ instead.
+SIGNOFF_FLAGS ?= --record
+
 signoff: final
 	@status=0; \
-	signoff run signoff/queue_manager.toml -D build=$(BUILD) -j $(THREADS) --record --out $(BUILD)/signoff || status=1; \
+	signoff run signoff/queue_manager.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory timing-table || status=1; \
 	$(MAKE) --no-print-directory pictures || status=1; \
+	exit $$status
+
+# a release: the sign-off's release bars, every own check, and the hand-off views with their
+# manifest, which names the run
+.PHONY: release
+release:
+	$(if $(RUN),,$(error name the run, as in RUN=r11))
+	@status=0; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) --no-print-directory handoff RUN=$(RUN) || status=1; \
 	exit $$status
 
 # every step runs even after one has failed, so that a landing shows all its faults
