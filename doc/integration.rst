@@ -2,35 +2,13 @@ Integration notes
 =================
 
 The queue manager is one flat block with its macros inside. Its outline was fixed at RTL freeze:
-the die is 310.176 x 221.400 um (1.4:1) and the core 305.856 x 217.080 um, 2.16 um inside it. It sits between the buffer block, whose
-write side faces its west edge and whose read side faces its south edge, and the egress scheduler
-at its east edge. Port behaviour is specified in *Interface*.
+the die is 310.176 x 221.400 um (1.4:1) and the core 305.856 x 217.080 um, 2.16 um inside it. It
+sits between the buffer block, whose write side faces its west edge and whose read side faces its
+south edge, and the egress scheduler at its east edge. Port behaviour is specified in *Interface*.
 
-Clocks
-------
-
-``clk`` is the core clock at 1.111 ns. ``axi_clk`` is made from ``clk`` by a divide-by-two outside
-the block, with its rising edges on every other rising edge of ``clk``, and the block's constraints
-define it as a generated clock of ``clk`` at its own port. The block's timing model assumes both
-arrive in phase at its pins, so the skew between them at the pins belongs to the top's budget. In
-scan shift the divider passes ``clk`` through, and both pins see the 10 ns shift clock.
-
-Resets
-------
-
-``rst_n`` is the core reset and must be shared with the buffer and the egress scheduler, so the
-three are in reset together. ``axi_rst_n`` resets the register interface and is shared with its
-AXI master. Both are active low and may be asserted and released at any time. The block
-synchronizes their release in its own clock domains, and after a core reset its ports stay closed
-until its initialisation ends (``STATUS.READY``).
-
-Scan
-----
-
-The block has 16 scan chains (``scan_in[15:0]``, ``scan_out[15:0]``) shifted at 100 MHz while
-``scan_en`` is 1. ``scan_en`` is also the test enable of the block's clock gates and must be 0 in
-functional mode. The ``axi_clk`` registers are on chains of their own, and the chain order comes
-with the hand-off views.
+Figures below come from run r10 unless another run is named. Clock figures are made by ``make
+clocks`` on the routed database with the sign-off's parasitics, one session per corner, and
+written to ``build/clocks/``.
 
 Pins
 ----
@@ -55,107 +33,176 @@ Pins
      - ``axi_`` (106), ``scan_`` (33), ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``
      - register bus, test and clock distribution
 
-The pin order of each edge is part of the hand-off. Signal pins are on M4 to M7. M8 and M9 belong
-to the top's power, and the block's supply pins are its M9 straps.
+Signal pins lie on M4 on the west and east edges and on M5 on the south and north edges, each
+0.024 um wide and 0.084 um deep on the outline, at a pitch of 0.48 um. The pins stage places them
+and fixes them, so the routed block has them where the tables below give them. Positions are the
+centre of each pin in um, from the bottom on the west and east edges and from the left on the
+south and north edges. ``clk`` and ``axi_clk`` are neighbours near the middle of the north edge,
+and each scan pair sits over the strip of the core that its chain covers. No signal uses M8 or
+M9, which carry power, and the block's supply pins are its M9 straps.
 
-Power and bumps
----------------
+.. include:: pin_order.rst
 
-The block is analysed for at most 3% static drop per rail inside it, from the bump positions
-below. The top's drop down to those positions adds to it and belongs to the top's share of the
-chip's limit. Each rail has a bump every 50 um in a square grid over the block, and the two grids
-are offset by half a pitch in both directions. Each bump lands on an M9 strap of its own rail,
-which gives a 4 um wide landing, and the static IR analysis feeds the rail at these points.
-Coordinates are in um from the lower-left corner of the core.
+Clocks
+------
+
+``clk`` is the core clock at 1.111 ns. ``axi_clk`` is made from ``clk`` by a divide-by-two outside
+the block, with its rising edges on every other rising edge of ``clk``, and the block's constraints
+define it as a generated clock of ``clk`` at its own port. In scan shift the divider passes
+``clk`` through, and both pins see the 10 ns shift clock.
+
+Each clock has a tree of its own from its pin. The macro clock pins hang on the ``clk`` tree,
+beside its leaf buffers, and ``axi_clk`` clocks registers only. The tree builder brings the mean
+arrival of the two trees at their registers within 10 ps of each other at the slow corner.
+Insertion delay is the arrival of the rising edge at a clock pin after the edge at the block's
+pin, taken midway between its early and late values under the 5% OCV derates, as the port
+budgets take it, with the specification's driver on the clock pins.
+
+.. list-table:: Insertion delay in ps, min / mean / max
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - sinks
+     - SS
+     - TT
+     - FF
+   * - ``clk``, 9,725 registers
+     - 275.8 / 284.4 / 295.3
+     - 207.6 / 215.7 / 225.8
+     - 168.2 / 176.4 / 186.4
+   * - ``clk``, 30 macro clock pins
+     - 285.8 / 293.8 / 308.4
+     - 215.1 / 222.8 / 230.8
+     - 172.4 / 181.8 / 189.8
+   * - ``axi_clk``, 243 registers
+     - 291.2 / 292.3 / 293.2
+     - 215.0 / 216.1 / 216.9
+     - 169.8 / 170.9 / 171.8
+   * - mean of ``axi_clk`` less mean of ``clk``
+     - 7.9
+     - 0.4
+     - -5.5
+
+The two trees meet at the registers that cross between the clocks. The register unit reads 472
+``clk`` registers into 32 ``axi_clk`` registers, and 137 ``axi_clk`` registers (settings and
+command pulses) feed 55 ``clk`` registers. For each launch and capture pair the skew below is the
+capture register's arrival less the launch register's, with both pins driven in phase, and the
+worst skew is the one of largest size. Port registers are the registers on paths from every
+input and to every output other than the clocks, resets and scan ports (610 on ``clk``, 103 on
+``axi_clk``).
+
+.. list-table:: Skew in ps
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - between
+     - SS
+     - TT
+     - FF
+   * - ``clk`` to ``axi_clk``, 472 pairs, worst / spread
+     - 10.4 / 7.1
+     - -5.2 / 7.2
+     - -12.0 / 8.2
+   * - ``axi_clk`` to ``clk``, 1,983 pairs, worst / spread
+     - -10.0 / 13.7
+     - 9.5 / 11.3
+     - 14.9 / 11.1
+   * - ``clk`` port registers, spread
+     - 17.6
+     - 15.6
+     - 14.9
+   * - ``axi_clk`` port registers, spread
+     - 1.7
+     - 1.8
+     - 1.9
+
+The block's timing model assumes that both clocks arrive in phase at its pins, and the crossing
+paths are timed that way. A skew between the two pins adds to every crossing pair. When
+``axi_clk`` lags ``clk``, the paths from ``axi_clk`` lose setup and the paths into it lose hold,
+and the reverse holds when it leads.
+
+.. list-table:: Slack of the crossing paths in ps
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - paths
+     - SS
+     - TT
+     - FF
+   * - ``clk`` to ``axi_clk``, setup / hold
+     - 527.7 / 161.6
+     - 707.7 / 107.9
+     - 803.6 / 79.9
+   * - ``axi_clk`` to ``clk``, setup / hold
+     - 124.0 / 125.8
+     - 439.3 / 72.7
+     - 609.2 / 40.1
+
+The top must therefore hold the rising edge of ``axi_clk`` at its pin between 40 ps before and
+79 ps after the rising edge of ``clk`` at its pin, at every corner, including its own uncertainty
+between the two. The limits come from the hold of the crossing paths at the fast corner, and the
+slacks already contain the block's own uncertainty of 30 ps for setup and 8 ps for hold. The
+edges meet in scan shift as in the functional mode, so the same hold limits apply there.
+
+Timing models
+-------------
+
+The block is delivered with one Liberty timing model for each mode and corner below. Each model
+is written in a session that loads the cell libraries of its corner alone, because a session
+with several corners gives the fast model slow clock-to-output delays. The session reads the
+routed database, the extracted parasitics and the constraints of its mode with the clock tree
+built and the clocks propagated.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 36 36 16
+   :widths: 14 10 22 54
 
-   * - rail
-     - x
-     - y
-     - bumps
-   * - VDD
-     - 25 + 50i, i = 0 to 5 (25 to 275)
-     - 32.5 + 50k, k = 0 to 3 (32.5 to 182.5)
-     - 24
-   * - VSS
-     - 50 + 50i, i = 0 to 4 (50 to 250)
-     - 7.5 + 50k, k = 0 to 4 (7.5 to 207.5)
-     - 25
-
-Views
------
-
-The block is delivered as the views below, written to ``build/final/`` by ``make final`` and
-``make views`` from the routed database. The constraints are those of the repository
-(``constraints/func.sdc`` and ``constraints/shift.sdc``).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 66
-
-   * - file
-     - content
-   * - ``queue_manager.gds``
-     - routed layout, with the SRAMs as empty cells under their LEF names
-   * - ``queue_manager.v``
-     - routed netlist with scan stitched, without taps and fillers
-   * - ``queue_manager.spef``
-     - parasitics extracted from the routed layout with the platform's RC rules
-   * - ``queue_manager.lef``
-     - abstract with outline, signal pins, supply pins and obstructions
-   * - ``queue_manager_SS.lib``, ``queue_manager_TT.lib``, ``queue_manager_FF.lib``
-     - timing model of the functional mode, one for each corner
-   * - ``pin_order.txt``
-     - every signal pin with its edge, its position along the edge and its layer
-   * - ``loop_slack.rpt``
-     - dequeue loop slack through each of the eight next-pointer macros, from the flow; the
-       check on the sign-off parasitics writes ``build/loop_slack/loop_slack_SS.rpt`` and
-       ``loop_slack_FF.rpt``
-
-The abstract has the die's outline. Its signal pins lie on M4 on the west and east edges and on
-M5 on the south and north edges. ``VDD`` and ``VSS`` are pins made of the block's M9 straps. Every
-layer from M1 to M9 is obstructed over the whole outline, so the top routes no signal or supply
-across the block and connects its power on the M9 pins only. Each line of ``pin_order.txt`` gives
-the edge, the centre of the pin along it in um (from the bottom on the west and east edges, from
-the left on the south and north edges), the layer and the pin name, in order along each edge. The
-LEF carries no antenna values.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 40 40
-
-   * - corner
+   * - mode
+     - corner
      - cells
-     - use
-   * - SS
+     - use at the top
+   * - functional
+     - SS
      - 0.63 V, 100 C
-     - setup
-   * - TT
+     - setup, and hold at the slow corner
+   * - functional
+     - TT
      - 0.70 V, 25 C
-     - typical
-   * - FF
+     - typical timing, beside the power and IR analysis, which are made at this corner
+   * - functional
+     - FF
      - 0.77 V, 0 C
-     - hold
+     - hold, and setup at the fast corner
+   * - shift
+     - SS
+     - 0.63 V, 100 C
+     - setup of the scan shift at 10 ns
+   * - shift
+     - FF
+     - 0.77 V, 0 C
+     - hold of the scan shift, where the chains meet the top's scan paths
 
-The kit's SRAM views are typical only, so the three models take the same SRAM timing under the
-10% derates of the constraints, and every figure through a macro is an estimate. The kit has one
-set of RC rules, and one SPEF serves every corner.
+The functional models come from the functional constraints and the shift models from the shift
+constraints, with ``scan_en`` held at 0 and at 1 as the sign-off holds it in each mode, so no model
+has an arc at ``scan_en``. Both clocks run at 10 ns in shift. Arcs do not depend on the period, so
+a shift model differs from the functional model of its corner only where ``scan_en`` selects the
+scan path. No typical model of the shift mode is written, because shift timing at TT lies
+between the other two. The kit's SRAM views are typical only, so every model takes the same SRAM
+timing under the 10% derates of the constraints, and every figure through a macro is an
+estimate. The kit has one set of RC rules, and one SPEF serves every corner.
 
-Each timing model is written in a session of its own that loads the cell libraries of its corner
-alone, because a session with several corners gives the fast model slow clock-to-output delays.
-The session reads the routed database, the extracted parasitics and the functional constraints
-with the clock tree built and the clocks propagated. The constraints are read without their
-``set_driving_cell`` line, because the drivers of the block's inputs belong to the top, and
-``scan_en`` is left free as in the layout flow. The abstract and the pin order are written in the
-SS session. No model of the shift mode is written.
+The specification gives every port a BUFx2_ASAP7_75t_L driver and a load of 4 fF, the clock
+pins included, and the block is signed off with those. The models are written from constraints
+without their ``set_driving_cell`` line, because the drivers of the block's inputs belong to the
+top. Their checks are tables over the input and clock slews and their output delays tables over
+the clock slew and the load, so the top times the block with its own drivers and loads. A driver
+weaker than BUFx2 or a load above 4 fF moves the block's port paths outside the conditions under
+which they were signed off.
 
 A model contains:
 
-- setup and hold at each data input against ``clk`` or ``axi_clk`` (``scan_en`` against both),
-- setup alone at ``rst_n`` and ``axi_rst_n``, whose hold is not timed,
+- setup and hold at each data input against ``clk`` or ``axi_clk``,
+- recovery at ``rst_n`` and ``axi_rst_n``, whose hold is not timed,
 - no check at ``axi_wdata[15]`` and ``axi_wdata[31]``, which are not read,
 - clock to output at each output, early and late, over clock slew and load,
 - the minimum pulse width and the insertion delay of the block's clock tree at ``clk`` and
@@ -165,6 +212,239 @@ No path runs from an input to an output inside the block.
 
 The setup and hold values include the block's 5% OCV derates and no clock uncertainty. The
 clock-to-output delays and the insertion delay carry no derate and take the top's 5% cell derate
-like any other cell, so the top must not exempt the block from its cell derates. Pessimism
-removal inside the block is not carried into the model, so output paths at the top read up to
-23 ps more pessimistic than in the block's own analysis (run r06).
+like any other cell, so the top must not exempt the block from its cell derates.
+
+``make views`` reads each model back at a generated top that holds the block as a macro, times
+every port there in the sign-off's setting of the model's mode and corner, and compares each arc
+with the sign-off's port path and with the block timed alone in the same setting. The outputs
+agree with the sign-off within 1 ps. Where an input's worst path in the sign-off's table is not
+the port's worst path of that kind (the table keeps one path per endpoint), or where the two
+timers read the same cells differently, the check confirms the cause path by path and lists it
+in ``model_check.txt``. The sign-off bounds ``rst_n`` and ``axi_rst_n`` by a delay that ignores
+clock latency, and the model turns that into a recovery check at its clock pin, which counts the
+clock tree, so the reset ports read more optimistic at the top than in the block's sign-off.
+
+Resets and initialisation
+-------------------------
+
+``rst_n`` is the core reset and must be shared with the buffer and the egress scheduler, so the
+three are in reset together. ``axi_rst_n`` resets the register interface and is shared with its
+AXI master. Both are active low and may be asserted and released at any time. The block
+synchronizes their release in its own clock domains (``qm_reset_sync``) and resets its registers
+synchronously, so ``clk`` and ``axi_clk`` must run while a reset is asserted and after it is
+released. After a core reset the ports stay closed until initialisation ends (``STATUS.READY``).
+
+The sequence below is seen at the ports after a core reset. Cycle counts are rising edges of
+``clk`` and were measured once in a simulation of the frozen RTL (fa40fde) with ``BYPASS_DEPTH``
+32, on a bench kept outside the repository's tests, with requests held on ``enq_`` and ``deq_``
+from the first cycle after the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - when
+     - at the ports
+   * - ``rst_n`` falls
+     - ``enq_ready``, ``deq_ready`` and ``free_ready`` fall at once, without a clock
+   * - third rising edge of ``clk`` after the fall
+     - ``enq_addr_valid``, ``deq_desc_valid`` and ``deq_evt_valid`` fall, and the core
+       registers are reset
+   * - ``rst_n`` rises
+     - initialisation starts once the synchronizer releases. ``STATUS`` reads ``INIT_BUSY`` = 1
+       and ``READY`` = 0 until the ports open.
+   * - 2,336th rising edge of ``clk`` after the rise
+     - ``enq_ready``, ``deq_ready`` and ``free_ready`` are high, and the held requests are
+       accepted at this edge. No events are sent.
+
+Initialisation writes every word of the macros, 2,048 words deep, refills the bypass FIFOs and
+clears the active map, and most of its time is the sweep of the macros. An init command
+(``CONTROL.INIT``) on an idle block lowers the readies 4 cycles after the write is accepted and
+opens the ports again 2,343 cycles after it. With traffic in flight the command first waits for
+every response, answer and event to be taken and for every outstanding cell to be freed.
+
+``axi_rst_n`` lowers the AXI readies and valids as soon as it falls. The first AXI transfer is
+accepted within 8 ``axi_clk`` cycles after it rises. A register reset returns the settings to
+their defaults and leaves the core and its traffic running.
+
+Scan
+----
+
+The block has 16 scan chains (``scan_in[15:0]``, ``scan_out[15:0]``) shifted at 100 MHz while
+``scan_en`` is 1. ``scan_en`` is also the test enable of the block's clock gates and must be 0 in
+functional mode. Every functional flop is a scan flop, and the six flops of the two reset
+synchronizers stay off the chains. No chain mixes the two clock trees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - chains
+     - clock
+     - flops each
+     - ``scan_out``
+   * - 0 to 2, 4, 5, 7 to 11, 13 to 15
+     - ``clk``
+     - 648
+     - as shifted in
+   * - 3 and 12
+     - ``clk``
+     - 649
+     - inverted
+   * - 6
+     - ``axi_clk``
+     - 240
+     - as shifted in
+
+The chains hold 9,962 flops. The scan flops of the kit have only an inverted output, so the data
+inverts at every stage, and the scan shift check of run r10 sees chains 3 and 12, the two of odd
+length, deliver it inverted. The order comes from the scan stage of the flow, which stitches by
+location after a first global placement. The chains are shared between the trees in proportion to
+their flops, each chain takes an upright strip of its tree's flops, down the strip's west half and
+up its east half, and the strips are given to the scan pairs in the order of their pins along the
+north edge. The routed netlist holds the order, and the scan shift check traces every chain from it.
+
+Power and bumps
+---------------
+
+Power was analysed at TT (0.70 V, 25 C) with the activity of the sustained throughput workload
+of the testbench, which moves 899.3 M cells/s each way. The figures are estimates, because the
+kit's SRAM views are typical only and give the macros' power only as far as their Liberty states
+it, and because the activity comes from a simulation without cell delays, which leaves glitch
+power out.
+
+.. list-table:: Power on the throughput workload at TT
+   :header-rows: 1
+   :widths: 70 30
+
+   * - part
+     - mW
+   * - 8 x 2048x39, from Liberty
+     - 20.6
+   * - 8 x 2048x39, the specification's addition of 1.45 mW each
+     - 11.6
+   * - 11 x 128x64, from Liberty
+     - 54.7
+   * - macros
+     - 86.9
+   * - clock tree
+     - 5.2
+   * - registers
+     - 9.8
+   * - logic
+     - 4.4
+   * - block
+     - 106.3
+
+The macros take 82% of the block's power. The block is analysed for at most 3% static drop per
+rail inside it, from the bump positions below. The top's drop down to those positions adds to it
+and belongs to the top's share of the chip's limit.
+
+.. list-table:: Static IR drop at TT, 106.3 mW
+   :header-rows: 1
+   :widths: 14 20 20 46
+
+   * - rail
+     - worst drop
+     - share of 0.70 V
+     - where
+   * - VDD
+     - 11.5 mV
+     - 1.64%
+     - head record macro 1 in the centre column, at (145.2, 194.4) in the die
+   * - VSS
+     - 14.7 mV
+     - 2.10%
+     - clock buffer of the enqueued-count macro in the west column, at (21.6, 125.8)
+
+Each rail has a bump every 50 um in a square grid over the block, and the two grids are offset
+by half a pitch in both directions. Each bump then moves in x to the centre of the nearest M9
+strap of its rail and lands on it as a 1.6 um square, and the static IR analysis feeds the rail
+at these points. Coordinates are in um from the lower-left corner of the core, which lies at
+(2.16, 2.16) in the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 48 30 12
+
+   * - rail
+     - x
+     - y
+     - bumps
+   * - VDD
+     - 22.9, 76.9, 125.5, 174.1, 222.7, 276.7
+     - 32.5 + 50k, k = 0 to 3
+     - 24
+   * - VSS
+     - 52.6, 101.2, 149.8, 198.4, 252.4
+     - 7.5 + 50k, k = 0 to 4
+     - 25
+
+The block has its own grid up to M9. Its M8 straps run east to west and its M9 straps north to
+south, 1.6 um wide, one of each rail every 5.4 um. In die coordinates the VDD straps lie at 8.86 +
+5.4k um and the VSS straps at 6.16 + 5.4k um, in x for M9 (k = 0 to 55) and in y for M8 (k = 0 to 38
+for VDD, 0 to 39 for VSS). The M9 straps span the core from y = 2.151 to 219.249 um and are the
+block's ``VDD`` and ``VSS`` pins. The top joins them on M9 only. It lands its bumps on them, as the
+IR analysis assumes, and any M9 strap of the top that runs over the block must lie on a pin of the
+same rail, with its position and width. The top's M9 straps can continue such a pin beyond the north
+and south edges, and its M8 straps must stop at the outline and meet its M9 straps outside it,
+because the block's own M8 straps fill M8 inside.
+
+Keep-outs
+---------
+
+The abstract obstructs every layer from M1 to M9 over the whole outline, the 2.16 um margin
+around the core included. The top places no cell and routes no signal or supply inside the
+outline, apart from its bumps and its M9 straps on the block's supply pins. Signals reach the
+pins from outside the outline on the pin's own layer, so the top must leave M4 free beside the
+west and east pin groups and M5 beside the south and north ones. The block routes its signals on
+M1 to M7 and needs no space outside its outline.
+
+Views
+-----
+
+``make handoff RUN=NAME`` writes the views below to ``build/handoff/`` from the routed database of
+a signed-off run, after ``make signoff``, whose outputs the checks read. Built views are not kept
+in the repository. The build stops on a view that is missing, empty or fails its check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - file
+     - content
+   * - ``queue_manager.gds``
+     - routed layout, with the SRAMs as empty cells under their LEF names
+   * - ``queue_manager.lef``
+     - abstract with the die's outline, signal pins, supply pins on M9 and obstructions over
+       M1 to M7
+   * - ``queue_manager_func_SS.lib``, ``_func_TT.lib``, ``_func_FF.lib``
+     - timing models of the functional mode
+   * - ``queue_manager_shift_SS.lib``, ``_shift_FF.lib``
+     - timing models of the scan shift
+   * - ``queue_manager.v``
+     - routed netlist with scan stitched, without taps and fillers
+   * - ``queue_manager_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics of the routed layout; the kit has one set of RC rules, so the three files
+       are one extraction, equal to the sign-off's
+   * - ``queue_manager_func.sdc``, ``queue_manager_shift.sdc``
+     - the block's constraints for the top, in ps, with ideal clocks and no drivers
+   * - ``pin_order.txt``
+     - every signal pin with its edge, its position along the edge and its layer
+   * - ``loop_slack_SS.rpt``, ``loop_slack_FF.rpt``
+     - dequeue loop slack through each of the eight next-pointer macros, on the sign-off's
+       parasitics
+   * - ``model_check.txt``
+     - each model's port arcs against the sign-off's port paths, with the cause of every
+       difference over 1 ps
+   * - ``manifest.txt``
+     - SHA-256 of each file, the commit and the run
+
+The check holds the abstract to the routed database: its size equals the die, every signal pin
+lies on the edge and layer that ``pin_order.txt`` gives, M1 to M7 are obstructed over the whole
+outline, and ``VDD`` and ``VSS`` are the block's M9 straps. The abstract is read back at a
+generated top, one instance placed as a macro in a die 40 um larger on each side, with each
+model loaded in turn, and its ports are routed globally and timed there. Each line of ``pin_order.txt``
+gives the edge, the centre of the pin along it in um, the layer and the pin name, in order along
+each edge, and the tables of this document are generated from the same pins by
+``scripts/pin_table.py``. The LEF carries no antenna values.

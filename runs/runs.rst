@@ -121,3 +121,14 @@ run are also written to ``signoff.csv`` by its ``--record`` option.
      - 0
      - 8,341
      - `r09 <r09_placement_buffers.rst>`_
+   * - r10
+     - 83be553 (RTL of fa40fde)
+     - sign-off, SIGNOFF PASS
+     - 48,449 / 54,433
+     - +124.0
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 8,342
+     - `r10 <r10_closure.rst>`_

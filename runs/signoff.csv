@@ -1,16 +1,16 @@
 name,figure,value
 queue_manager,bench_dequeue_mcells_per_s,899.3
 queue_manager,bench_enqueue_mcells_per_s,899.3
-queue_manager,cell_area_um2,8341.1
+queue_manager,cell_area_um2,8341.84
 queue_manager,core_area_um2,66395.2
 queue_manager,die_area_um2,68673
 queue_manager,excepted_endpoints,16
 queue_manager,exceptions,6
-queue_manager,hold_slack_ns,0.004452
+queue_manager,hold_slack_ns,0.012274
 queue_manager,max_delays_ns,1.111
 queue_manager,period_ns,1.111
 queue_manager,power_mw,106.271
 queue_manager,setup_slack_ns,0.124046
 queue_manager,synth_cells,48449
 queue_manager,timed_endpoints,44026
-queue_manager,wire_length_um,594658
+queue_manager,wire_length_um,594665

@@ -6,38 +6,83 @@ neighbouring buffer block. Each queue is four interleaved sub-lists, one per nex
 so the block takes one enqueue and one dequeue every cycle at 900 MHz. It is a flat ASAP7 block
 of about 54,000 placed cells and 19 SRAM macros, floorplanned around its bank crossbar.
 
-<img src="runs/r09_routed.png" alt="routed layout" width="480">
+<img src="runs/r10_floorplan.png" alt="floorplan of the routed block" width="640">
 
-The routed layout of run r09. The eight next-pointer macros stand in one row, bank by bank,
-each bank's two macros facing across the channel that holds its part of the crossbar. The tail
-and count macros sit at the west with the enqueue pipeline, the head-record macros in the
-centre with the dequeue loop, and the bypass FIFOs in the south strip.
+The routed block of run r10, with macro outlines, placed cells and pins; the global route's usage
+map of the same run is [runs/r10_congestion.png](runs/r10_congestion.png). The eight next-pointer
+macros stand in one row, bank by bank, each bank's two macros facing across the channel that
+holds its part of the crossbar. The tail and count macros sit at the west with the enqueue
+pipeline, the head-record macros in the centre with the dequeue loop, and the bypass FIFOs in
+the south strip.
 
 ## Targets
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C | 1.111 ns, uncertainty 30 ps, 5% OCV | +124.0 ps (func), sign-off, extracted | 553f976, r09 |
-| hold at FF (and SS, TT) | uncertainty 8 ps | +4.5 ps (func and shift) | 553f976, r09 |
-| sustained throughput, uniform queues and one queue | at least 855 M cells/s each way | 899.3 M cells/s each way in both runs | 553f976, r09 |
-| latency without contention | enqueue address within 4 cycles, answer within 7 | 4 and 6 cycles (test=latency) | 553f976, r09 |
-| outline | rectangle 1.4:1 from 56% starting utilization | die 310.176 x 221.400 um (1.401:1), core 305.856 x 217.080 um, 56.00% at the floorplan, fixed at RTL freeze | af7a816; 553f976, r09 |
-| placed cells | about 50,000 | 54,427 (+8.9%) at BYPASS_DEPTH 32, the bound nearest the plan | 553f976, r09 |
-| signal layers | M1 to M7, M8 and M9 for the top's power | signals on M2 to M7, none on M8 or M9 | 553f976, r09 |
-| static IR drop | 3% per rail | 1.64% VDD, 2.10% VSS at 106.3 mW (TT) | 553f976, r09 |
-| SLVT share | at most 32% of cells | 7.6% | 553f976, r09 |
-| loop slack through each next-pointer macro | none negative | worst setup +168.8 ps (bank 1 half 0, D3), worst hold +21.8 ps (bank 1 half 1), on the sign-off's parasitics | 553f976, r09 |
-| bench coverage | 90% of lines and branches | 99.7% of lines, 98.9% of branches | 553f976, r09 |
-| mutants | 85% of all, 70% of control | 26 of 30, 18 of 20 | 553f976, r09 |
-| sign-off at both corners | SIGNOFF PASS | SIGNOFF PASS: 27 checks passed, none failed | 553f976, r09 |
+| setup at SS 0.63 V 100 C | 1.111 ns, uncertainty 30 ps, 5% OCV | +124.0 ps (func), sign-off, extracted | 83be553, r10 |
+| hold at FF (and SS, TT) | uncertainty 8 ps | +12.3 ps (func), +13.2 ps (shift) | 83be553, r10 |
+| sustained throughput, uniform queues and one queue | at least 855 M cells/s each way | 899.3 M cells/s each way in both runs | 83be553, r10 |
+| latency without contention | enqueue address within 4 cycles, answer within 7 | 4 and 6 cycles (test=latency) | 83be553, r10 |
+| outline | rectangle 1.4:1 from 56% starting utilization; die at most 68,673 um2 | die 310.176 x 221.400 um = 68,673 um2 (1.401:1), core 305.856 x 217.080 um, 56.00% at the floorplan, fixed at RTL freeze | af7a816; 83be553, r10 |
+| placed cells | about 50,000 | 54,433 (+8.9%) at BYPASS_DEPTH 32, the bound nearest the plan | 83be553, r10 |
+| signal layers | M1 to M7, M8 and M9 for the top's power | signals on M2 to M7, none on M8 or M9 | 83be553, r10 |
+| static IR drop | 3% per rail | 1.64% VDD, 2.10% VSS at 106.3 mW (TT) | 83be553, r10 |
+| SLVT share | at most 32% of cells | 7.6% | 83be553, r10 |
+| loop slack through each next-pointer macro | none negative | worst setup +168.8 ps (bank 1 half 0, D3), worst hold +21.8 ps (bank 1 half 1), on the sign-off's parasitics | 83be553, r10 |
+| bench coverage | 90% of lines and branches | 99.7% of lines, 98.9% of branches | 83be553, r10 |
+| mutants | 85% of all, 70% of control | 26 of 30, 18 of 20 | 83be553, r10 |
+| sign-off at both corners | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed, none failed, the lock and goals checks among them | 83be553, r10 |
 
-Run r09 on 553f976 is signed off: `make signoff` from a fresh clone ended in SIGNOFF PASS, with
-lock, frozen, antenna, rebuilt, levels, faults and record not applicable (lock because a fresh
-clone has no locked limits beside it, where the working checkout's lock check passed, and
-record because that run wrote the figures), and every one of the project's own checks passed.
-r08 on 77d9462 was signed off too, with 55,786 placed cells; r09 keeps the placer's buffering
-virtual and lands at 54,427. The SRAM views are typical only, so every figure that involves the
-macros' timing or power is an estimate. No item is open, so signoff/pending is absent.
+Run r10 on 83be553 is signed off: `make signoff` from a fresh clone beside the project's
+checkout ended in SIGNOFF PASS, with frozen, antenna, rebuilt, levels, faults and record not
+applicable (record because that run wrote the figures), and all six of the project's own checks
+passed. r10 closed hold at FF from +4.5 ps (r09) to +12.3 ps by an ECO stage on the routed
+database that repairs hold on the sign-off's extraction; the record
+[runs/r10_closure.rst](runs/r10_closure.rst) traces the cause and sets the flow's last slack
+against the sign-off's, endpoint by endpoint. The SRAM views are typical only, so every figure
+that involves the macros' timing or power is an estimate.
+
+## Open items and known limits
+
+The sign-off passes with nothing pending, so signoff/pending is absent. What it leaves open,
+or what the project has not run, is listed here.
+
+Mutants that survive (the draw passes its bars, 26 of 30 and 18 of 20 in run r10, with 2 more
+of each proved equivalent). None of them can be told from the design by a test that drives and
+watches only the ports within what the specification requires. The port traces of each, in all
+twelve bench runs, were compared with the design's cycle by cycle on the r09 netlists.
+
+| mutant | change | why no port-level test reaches it |
+|---|---|---|
+| 0, 29 | the single-error flag of the dequeue's and of bank 3's refill correction stuck at 0, so an error in one check bit reads as uncorrectable | The only error the ports can inject is through ECC_INJECT, which flips data bit 0, or data bits 0 and 1, of a freshly encoded word, and every write stores a whole codeword, so no test produces a check-bit error. |
+| 1 | the forwarding of a free-list push to a read of the same word in the next cycle dropped (bank 1, macro B) | A dequeue reads only the head of a queued sub-list and a refill only the head of a free list, so such a read means that the buffer freed a cell that is queued or already free, a protocol error whose outcome the specification leaves undefined. |
+| 12 | the register interface's reset synchronizer one stage shorter | The AXI readies rise one axi_clk cycle sooner after axi_rst_n is released. The specification bounds only the latest first transfer (within 8 axi_clk cycles), and a two-state simulation has no metastability. |
+| 96 | the half that a bank's refill request names, in a cycle after a grant in which neither half can be refilled | No request is raised in that cycle, so only the address of the disabled macro differs; the port traces of all twelve bench runs equal the design's. |
+| 100 | BRESP recomputed in every cycle | BRESP then differs only while BVALID is low, where AXI4-Lite and the specification leave it undefined. |
+
+Limits of the views and the checks:
+
+- The kit's SRAM views are typical only. Every path, power figure and model arc through a macro
+  is an estimate under the 10% derates of the constraints.
+- No timing simulation with SDF has been run; the gate-level simulations run with zero delay.
+- No ATPG has been run. The 16 scan chains are traced and flushed in simulation (`make
+  scan-shift`), which shows shift only.
+- The LEF abstract has been read back at a generated one-instance top only, not at a real
+  chip top, and carries no antenna values.
+- The project's own placed-cell check holds the count within 10% of the plan's 50,000, a band
+  of the project's choosing, since the specification gives none.
+- The clock-tree script balances whichever of clk and axi_clk arrives earlier; in every run so
+  far axi_clk was the early one, so the branch that delays clk has not run.
+- The flow's timer reads the full-adder carry arcs of FAx1 (given per input state in the
+  library) slower than the sign-off's timer, by 9 ps on one arc and 47 ps over one adder chain in
+  r10, so the flow's setup is pessimistic on such paths; hold agrees within 0.4 ps.
+- The layout tool's model writer times two inputs of the gate in front of
+  `u_status.u_event_fifo.valid_q` below their Liberty tables, so the models' hold arc at
+  `deq_evt_ready` is 10 to 19 ps tighter than the block's (safe side). The views check accepts
+  it only there, and tools/README.rst gives the details.
+- The models turn the sign-off's bound on `rst_n` and `axi_rst_n`, a delay that ignores clock
+  latency, into a recovery check that counts the clock tree, so those two ports read more
+  optimistic at a top than in the block's sign-off.
 
 ## RTL freeze
 
@@ -69,12 +114,13 @@ sign-off's timing already covers the whole block.
 ## Building and testing
 
 `make place` takes the RTL through synthesis, floorplan, pins, power grid, scan insertion and
-placement into build/, and `make final` on through the clock trees and routing to the GDS.
-`make ci` is the test command that CI runs: the reference model's tests, the bench and mutants
-through sign-off, the flow through placement, equivalence of the placed netlist with the RTL,
-the early sign-off and the floorplan check. `make signoff` rebuilds the block to GDS, runs the
-whole sign-off with its figures recorded in runs/signoff.csv, and then `make checks`, the
-project's own checks of what the sign-off command does not measure:
+placement into build/, and `make final` on through the clock trees, routing and the hold ECO to
+the GDS. `make ci` is the test command that CI runs: the reference model's tests, the bench and
+mutants through sign-off, the flow through placement, equivalence of the placed netlist with the
+RTL, the early sign-off and the floorplan check. `make signoff` rebuilds the block to GDS, runs
+the whole sign-off with its figures recorded in runs/signoff.csv, then `make checks`, the
+project's own checks of what the sign-off command does not measure, and writes the flow's
+timing against the sign-off's (`make timing-table`) and the pictures (`make pictures`):
 
 | target | check |
 |---|---|
@@ -82,11 +128,18 @@ project's own checks of what the sign-off command does not measure:
 | `make loop-slack` | setup (SS) and hold (FF) through each of the eight next-pointer macros on the sign-off's parasitics; a macro with no path fails |
 | `make scan-shift` | traces the 16 chains of the routed netlist and shifts a random pattern through all of them in simulation |
 | `make four-state` | runs the RTL and both netlists from an all-X start through both resets and holds every valid and ready known afterwards |
-| `make views` | writes the timing model of each corner, the LEF abstract and the pin order, and reads each back |
+| `make views` | writes the hand-off views into build/handoff and checks them: each timing model against the sign-off's port paths, read back at a generated top, and the LEF abstract against the routed database |
+| `make clocks` | insertion delay of both clocks at SS, TT and FF, their skew at the crossing registers and the spread at the port registers |
 
 Each was seen to fail on a doctored input (a swapped chain link, a cut reset, a widened core, a
-cut SPEF, a macro timing arc disabled, a missing file). `make model` runs the protocol models,
-outside CI.
+cut SPEF, a macro timing arc disabled, a moved pin, a loosened model, a clock that reaches no
+register, a missing file). `make model` runs the protocol models, outside CI.
+
+`make handoff RUN=NAME` builds and checks the views after a sign-off and adds a manifest with
+each file's SHA-256, the commit and the run; the integration notes (doc/integration.rst, Views)
+list the files, which are not kept in the repository. `make release RUN=NAME` runs the sign-off
+with its release bars, comparing the figures with runs/signoff.csv instead of recording them,
+and then `make handoff`.
 
 The sign-off command `signoff` is needed for `make ci` and `make signoff`, beside the
 synthesis, layout, simulation and equivalence tools that tools/README.rst lists, and
