@@ -132,3 +132,14 @@ run are also written to ``signoff.csv`` by its ``--record`` option.
      - 0
      - 8,342
      - `r10 <r10_closure.rst>`_
+   * - r11
+     - 9a7e530 (RTL of fa40fde)
+     - release 1.0, SIGNOFF PASS
+     - 48,449 / 54,433
+     - +124.0
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 8,342
+     - `r11 <r11_release.rst>`_

@@ -42,6 +42,32 @@ database that repairs hold on the sign-off's extraction; the record
 against the sign-off's, endpoint by endpoint. The SRAM views are typical only, so every figure
 that involves the macros' timing or power is an estimate.
 
+## Release 1.0
+
+Release 1.0 is commit 9a7e530, run r11 ([runs/r11_release.rst](runs/r11_release.rst)). `make
+release RUN=r11` from a fresh clone beside the project's checkout ended in SIGNOFF PASS under the
+sign-off's release bars with nothing open (29 checks passed, the record check among them, which
+compared the run with r10's figures in runs/signoff.csv), all six own checks passed, and `make
+handoff` built and checked all 16 views. The routed layout equals r10's.
+
+| target | specification | release 1.0 (r11) |
+|---|---|---|
+| setup at SS | 1.111 ns, uncertainty 30 ps, 5% OCV | +124.0 ps |
+| hold at FF | uncertainty 8 ps | +12.3 ps (func), +13.2 ps (shift) |
+| throughput each way | at least 855 M cells/s | 899.3 M cells/s |
+| latency | enqueue 4 cycles, dequeue 7 | 4 and 6 cycles |
+| die area | at most 68,673 um2 | 68,673 um2 (310.176 x 221.400 um) |
+| placed cells | about 50,000 | 54,433 (+8.9%) |
+| static IR drop | 3% per rail | 1.64% VDD, 2.10% VSS at 106.3 mW (TT) |
+| SLVT share | at most 32% | 7.6% |
+| loop slack | none negative | +168.8 ps setup, +21.8 ps hold |
+| coverage | 90% of lines and branches | 99.7%, 98.9% |
+| mutants | 85% of all, 70% of control | 26 of 30, 18 of 20 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, release bars |
+
+The views are built by `make handoff RUN=NAME` after a sign-off, and the integration notes
+(doc/integration.rst) describe them and how the top uses them. What stays open is listed below.
+
 ## Open items and known limits
 
 The sign-off passes with nothing pending, so signoff/pending is absent. What it leaves open,
