@@ -1,4 +1,7 @@
+import datetime
+import mmap
 import re
+import struct
 import sys
 
 import pya
@@ -10,6 +13,7 @@ gds_file = globals()["out"]
 lef_files = globals()["lefs"].split()
 cell_files = globals()["cells"].split()
 allow_empty = re.compile(globals()["allow_empty"])
+fixed_time = datetime.datetime.strptime(globals()["time"], "%Y-%m-%dT%H:%M:%SZ")
 
 technology = pya.Technology()
 technology.load(tech_file)
@@ -53,7 +57,31 @@ if missing:
     sys.exit(1)
 
 layout.write(gds_file)
+
+# The library and every structure carry the time of writing, so a rebuilt layout would differ
+# from the one handed off. Both of their dates (modified and accessed) get the fixed time.
+stamp = struct.pack(">6h", fixed_time.year, fixed_time.month, fixed_time.day,
+                    fixed_time.hour, fixed_time.minute, fixed_time.second) * 2
+records = 0
+ended = False
+with open(gds_file, "r+b") as file, mmap.mmap(file.fileno(), 0) as data:
+    offset = 0
+    while offset < len(data):
+        length, kind = struct.unpack_from(">HB", data, offset)
+        if length < 4:
+            print("unreadable record at byte %d of %s" % (offset, gds_file))
+            sys.exit(1)
+        if kind in (0x01, 0x05):
+            data[offset + 4:offset + 28] = stamp
+            records += 1
+        elif kind == 0x04:
+            ended = True
+            break
+        offset += length
+if not ended or records == 0:
+    print("%s has no library end or no dates" % gds_file)
+    sys.exit(1)
 print(
-    "wrote %s: %d cells, black boxes %s"
-    % (gds_file, layout.cells(), " ".join(sorted(black_boxes)) or "none")
+    "wrote %s: %d cells, black boxes %s, %d dates set to %s"
+    % (gds_file, layout.cells(), " ".join(sorted(black_boxes)) or "none", records, globals()["time"])
 )

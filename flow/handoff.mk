@@ -6,6 +6,7 @@ VIEW_SPEF ?= $(BUILD)/final/queue_manager.spef
 VIEW_MODELS = func_SS func_TT func_FF shift_SS shift_FF
 VIEW_CORNERS = SS TT FF
 RUN ?=
+RELEASE ?= 1.0
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF)/,queue_manager.gds queue_manager.lef queue_manager.v pin_order.txt \
   $(foreach model,$(VIEW_MODELS),queue_manager_$(model).lib) \
@@ -72,7 +73,7 @@ $(HANDOFF)/loop_slack_%.rpt: $(LOOP_SLACK_DIR)/loop_slack_%.rpt
 views: $(HANDOFF_VIEWS) $(HANDOFF_TABLES)
 	rm -f $(HANDOFF)/manifest.txt
 	python3 scripts/handoff.py check --handoff $(HANDOFF) --signoff $(SIGNOFF_DIR) --build $(BUILD) \
-	  --views $(VIEWS) --spef $(VIEW_SPEF)
+	  --views $(VIEWS) --spef $(VIEW_SPEF) --gds-time $(GDS_TIME)
 
 handoff: views
-	python3 scripts/handoff.py manifest --handoff $(HANDOFF) --signoff $(SIGNOFF_DIR) --run '$(RUN)'
+	python3 scripts/handoff.py manifest --handoff $(HANDOFF) --signoff $(SIGNOFF_DIR) --run '$(RUN)' --release $(RELEASE)

@@ -3,10 +3,13 @@
 
 import argparse
 import collections
+import datetime
 import hashlib
 import json
 import os
+import mmap
 import re
+import struct
 import subprocess
 import sys
 
@@ -312,6 +315,35 @@ def check_netlist_and_layout(args, signals, faults):
                 faults.append(f"GDS: {placed[master]} instances of {master}, netlist {count}")
 
 
+def check_gds_dates(args, faults):
+    """The library and every structure carry the fixed time, so that a rebuild gives the same file."""
+    fixed = datetime.datetime.strptime(args.gds_time, "%Y-%m-%dT%H:%M:%SZ")
+    expected = struct.pack(">6h", fixed.year, fixed.month, fixed.day, fixed.hour, fixed.minute, fixed.second) * 2
+    path = os.path.join(args.handoff, f"{DESIGN}.gds")
+    dated = 0
+    wrong = []
+    ended = False
+    with open(path, "rb") as file, mmap.mmap(file.fileno(), 0, access=mmap.ACCESS_READ) as data:
+        offset = 0
+        while offset < len(data):
+            length, kind = struct.unpack_from(">HB", data, offset)
+            if length < 4:
+                raise Fault(f"GDS: unreadable record at byte {offset}")
+            if kind in (0x01, 0x05):
+                dated += 1
+                if data[offset + 4:offset + 28] != expected:
+                    wrong.append(offset)
+            elif kind == 0x04:
+                ended = True
+                break
+            offset += length
+    if not ended or dated == 0:
+        raise Fault("GDS: no library end or no dated record")
+    if wrong:
+        faults.append(f"GDS: {len(wrong)} of {dated} library and structure dates are not {args.gds_time}, "
+                      f"the first at byte {wrong[0]}")
+
+
 def check_parasitics(args, faults):
     digest = sha256(args.spef)
     for corner in CORNERS:
@@ -489,7 +521,8 @@ def check(args):
         signals = check_abstract(args, faults)
     except Fault as fault:
         faults.append(f"abstract: {fault}")
-    for step in (lambda: check_netlist_and_layout(args, signals, faults), lambda: check_parasitics(args, faults),
+    for step in (lambda: check_netlist_and_layout(args, signals, faults), lambda: check_gds_dates(args, faults),
+                 lambda: check_parasitics(args, faults),
                  lambda: check_constraints(args, faults), lambda: check_loop_slack(args, faults)):
         try:
             step()
@@ -517,6 +550,7 @@ def manifest(args):
                              check=True).stdout.strip()
     report = json.loads(read_text(os.path.join(args.signoff, "report.json")))
     lines = [f"design: {DESIGN}",
+             f"release: {args.release}",
              f"run: {args.run}",
              f"commit: {commit}{' with local changes' if changed else ''}",
              f"sign-off: {report.get('verdict')}, report.json {sha256(os.path.join(args.signoff, 'report.json'))}",
@@ -527,7 +561,7 @@ def manifest(args):
     lines += [f"{sha256(os.path.join(args.handoff, name))}  {name}" for name in names]
     with open(os.path.join(args.handoff, "manifest.txt"), "w") as file:
         file.write("\n".join(lines) + "\n")
-    print(f"hand-off: manifest of {len(names)} files, run {args.run}, commit {commit[:7]}")
+    print(f"hand-off: manifest of {len(names)} files, release {args.release}, run {args.run}, commit {commit[:7]}")
 
 
 def main():
@@ -544,7 +578,9 @@ def main():
     checking.add_argument("--build", required=True, help="build folder with the final stage")
     checking.add_argument("--views", required=True, help="folder of the sessions that wrote the views")
     checking.add_argument("--spef", required=True, help="parasitics that the models were written from")
+    checking.add_argument("--gds-time", required=True, help="the time that the GDS carries, as 2026-12-21T03:47:53Z")
     listing.add_argument("--run", default="", help="name of the run")
+    listing.add_argument("--release", required=True, help="release that the views belong to")
     args = parser.parse_args()
     try:
         return {"context": write_context, "check": check, "manifest": manifest}[args.command](args) or 0
