@@ -373,6 +373,34 @@ Order where requests meet
    * - counter update and AXI read
      - The read returns a value captured at most 4 ``clk`` cycles before the read data is sent.
        No increment is lost.
+   * - ``CONTROL.CLEAR`` and a counted event
+     - The clear acts at one ``clk`` edge, the clear edge (see Clearing the statistics). An event
+       counted at the clear edge itself, that is in the cycle that ends with it, is discarded with
+       the old value: after the edge the counter reads 0, never 1, and ``ECC_LAST`` reads 0 even if
+       an error was counted in that cycle. Events counted after the clear edge count from 0.
+   * - ``CONTROL.CLEAR`` and traffic
+     - No port closes or stalls. A request accepted in the cycle that ends with the clear edge, or
+       later, is counted after the clear. A request accepted 8 or more cycles before the clear edge
+       is counted before it and cleared. A request in between is counted on one side only.
+   * - ``CONTROL.CLEAR`` and AXI reads
+     - The clear edge is the first ``clk`` edge after the write response is sent (``axi_bvalid``
+       rises), one ``clk`` cycle later. A read whose address is accepted at the edge at which
+       ``axi_bvalid`` rises, or later, returns counts from the clear edge on, so with no event
+       counted since it reads 0. A read accepted earlier may return the value before the clear.
+   * - ``CONTROL.CLEAR`` and initialisation
+     - A clear edge during initialisation clears the statistics and has no other effect; the
+       initialisation goes on and clears them once more when it rebuilds the lists. A write with
+       ``INIT`` and ``CLEAR`` both set does both.
+   * - ``CONTROL.CLEAR`` and a core reset
+     - A clear edge while the core is in reset, or in the first cycle after its release, finds the
+       statistics at 0 (the reset clears them) and leaves them at 0. The write is answered OKAY as
+       usual.
+   * - ``CONTROL.CLEAR`` and a register reset
+     - No write is accepted while ``axi_rst_n`` is low or in the cycles after its release before
+       the first transfer (see Resets). A CLEAR whose write response was sent before
+       ``axi_rst_n`` fell takes effect. One that was accepted on both write channels but not yet
+       answered when ``axi_rst_n`` fell gets no response and may or may not take effect. A CLEAR
+       in the first write accepted after the release acts as in any other cycle.
 
 Initialisation
 --------------
@@ -387,6 +415,22 @@ cleared, and the settings are kept. ``STATUS.INIT_BUSY`` is 1 from the command u
 open. A write of ``CONTROL.INIT`` while initialisation runs, or while the core is in reset, is
 answered OKAY and has no further effect. The initialisation that follows a core reset sends no
 events, because the scheduler is reset with the block.
+
+Clearing the statistics
+-----------------------
+
+A write of 1 to ``CONTROL.CLEAR`` clears the statistics: ``DROP_COUNT[0..3]``,
+``TRUNC_COUNT[0..3]``, ``EMPTY_DEQ_COUNT``, ``ECC_CORRECTED``, ``ECC_UNCORRECTABLE`` and
+``ECC_LAST``. Nothing else changes: the lists, queues, packet states, turns, the active map,
+``FREE_COUNT``, the settings, ``STATUS.FATAL`` and ``FATAL_INFO`` keep their values, and no port
+closes or stalls. The write is answered OKAY, and the bit reads 0.
+
+The clear acts at a single ``clk`` edge, the clear edge, which is the first ``clk`` edge after
+the write response is sent. ``axi_bvalid`` rises at an ``axi_clk`` edge, which is also a ``clk``
+edge, so the clear edge comes one ``clk`` cycle later. After the clear edge each statistic holds
+only what was counted after it. The table of where requests meet gives the clear's order against
+counted events, traffic, AXI reads, initialisation and both resets. Revision 0x514D0001 of the
+block (release 1.0) has no ``CLEAR``, and there the bit is ignored.
 
 Errors
 ------
@@ -413,7 +457,8 @@ The registers are 32 bits wide at 12-bit byte addresses, with address bits 1:0 i
 address answers OKAY, an unmapped one SLVERR with read data 0. Writes to read-only registers and
 to reserved bits are ignored, and reserved bits read 0. Write strobes select the bytes written.
 The interface takes one write and one read at a time. Settings are reset by ``axi_rst_n`` only.
-Counters are 32 bits, wrap, and are cleared by a core reset and by initialisation.
+Counters are 32 bits, wrap, and are cleared by a core reset, by initialisation and by
+``CONTROL.CLEAR``. ``ID`` tells the revision: 0x514D0002 has ``CONTROL.CLEAR``.
 
 .. list-table::
    :header-rows: 1
@@ -426,11 +471,13 @@ Counters are 32 bits, wrap, and are cleared by a core reset and by initialisatio
    * - 0x000
      - ID
      - RO
-     - 0x514D0001
+     - 0x514D0002 (revision 2; release 1.0 read 0x514D0001)
    * - 0x004
      - CONTROL
      - WO
-     - bit 0 INIT, writing 1 starts the init command (reads 0)
+     - bit 0 INIT, writing 1 starts the init command; bit 1 CLEAR, writing 1 clears the
+       statistics counters (see Clearing the statistics). Both read 0, and a write with both set
+       does both.
    * - 0x008
      - STATUS
      - RO
@@ -453,7 +500,7 @@ Counters are 32 bits, wrap, and are cleared by a core reset and by initialisatio
      - ECC_LAST
      - RO
      - [13:0] address of the last corrected or uncorrectable word, [16] it was uncorrectable.
-       Cleared with the counters.
+       Cleared with the counters, by ``CONTROL.CLEAR`` too.
    * - 0x01C
      - ECC_INJECT
      - RW

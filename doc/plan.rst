@@ -317,6 +317,13 @@ status unit then sends an empty event for every active queue and clears the map,
 open. The outstanding count is the non-empty
 answers taken less the cells accepted on ``free_``, 15 bits, reset by the core reset.
 
+The statistics clear (``CONTROL.CLEAR``, revision 2) is a second ``axi_clk`` pulse from the
+register unit, launched at the edge that raises the write response. The control unit detects its
+rising edge in the core as it does the init command's, and the one-cycle result joins the
+synchronous clear that initialisation gives the statistics counters and ``ECC_LAST``, so a clear
+wins over an increment in the same cycle. The fatal status, which initialisation clears through
+the same term, does not take it. The change adds two flops, one in each domain, and a few gates.
+
 A fatal error is sticky until initialisation. It closes all three core ports, lets the work in
 flight finish, turns the dequeues still in the pipeline into empty answers, and records the cell
 and the cause. The status unit keeps the 512-bit active map. It is set by a committed enqueue that
