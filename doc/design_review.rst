@@ -174,3 +174,152 @@ protocol models.
        drops by the admission rule.
      - Fixed as built. ``test=fullbuffer`` (banks run dry, one bank held full) and
        ``test=workload`` pass, ``make model``
+
+Review of the statistics clear
+------------------------------
+
+The statistics clear of revision 2 (``CONTROL.CLEAR`` and the new ``ID``) was reviewed against the
+requirements, the plan and the specification, with the register unit, the control unit, the reset
+synchronizers and the clock constraints of release 1.0 as the base of the intended change. Each
+counter kind was worked cycle by cycle against the clear edge, which ends cycle k, and the command
+was followed from ``axi_clk`` into the core, past reads, the init command, both resets and the
+fatal state. Found sound were the clear's priority over every increment of cycle k and over none
+of cycle k+1, the bound of 8 cycles in the traffic row (drops and truncations are counted in c+3,
+empty dequeues and dequeue ECC errors in d+5, so it holds with three cycles to spare), one clear
+edge per write at either phase of ``axi_clk``, back-to-back CLEAR writes (at least three
+``axi_clk`` cycles apart, two clear edges), a read accepted at the edge at which ``axi_bvalid``
+rises (it returns the cleared value with no cycle to spare, so the clear term must not be
+registered again in the core), INIT and CLEAR in one write or in consecutive writes, a CLEAR
+during initialisation or around the release of either reset, and a CLEAR in the fatal state. The
+register and control units with the intended change were simulated for the clear edge, the read
+boundary and rows 23, 24 and 26. The testbench runs in the last column are still to be written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 33 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 22
+     - Queue 11 holds two cells and its head word is uncorrectable, queue 200 is empty, and
+       dequeues of 11, 11 and 200 are accepted in consecutive cycles. All three are answered
+       empty, but release 1.0 counts only the third, whose D4 found its queue empty, so
+       ``EMPTY_DEQ_COUNT`` rises by 1 where the register table (dequeues answered empty) gives 3.
+       A check of the count before a CLEAR in the fatal state fails on it.
+     - minor
+     - ``EMPTY_DEQ_COUNT`` in the Registers section: "dequeues that found their queue empty. A
+       dequeue answered empty only because of a fatal error is not counted."
+     - ``test=clear``: the case on the left reads ``EMPTY_DEQ_COUNT`` = 1, and a CLEAR then gives
+       0 in every statistic with ``STATUS.FATAL`` and ``FATAL_INFO`` unchanged
+   * - 23
+     - A write of 0x2 to 0x006 clears the statistics and is answered OKAY by the Registers
+       section, which ignores address bits 1:0. The register unit of release 1.0 treats every
+       address with bits 1:0 set as unmapped, so the block answers SLVERR and clears nothing. INIT
+       and the reads of every register behave the same way.
+     - minor
+     - Registers section, in place of "with address bits 1:0 ignored": "An address whose bits 1:0
+       are not 00 is unmapped." The frozen RTL stays as it is.
+     - ``test=clear``: a CLEAR to 0x006 is answered SLVERR and leaves ``DROP_COUNT[0]``, and a
+       read of 0x041 is answered SLVERR with data 0
+   * - 24
+     - A write of 0x0000_0002 to ``CONTROL`` with ``axi_wstrb`` = 1110 is answered OKAY and clears
+       nothing, because the intended ``clear_cmd`` needs strobe 0 as ``init_cmd`` does. "Write
+       strobes select the bytes written" does not say whether a command bit of an unselected byte
+       acts, since ``CONTROL`` stores nothing.
+     - editorial
+     - ``CONTROL`` fields: "INIT and CLEAR act only when ``axi_wstrb[0]`` is 1."
+     - ``test=clear``: strobes 1110 leave the statistics, strobes 0001 clear them
+   * - 25
+     - With ``axi_bready`` held low, the write response is transferred many cycles after
+       ``axi_bvalid`` rises, while the clear acts one ``clk`` cycle after the rise. A reader who
+       takes "after the write response is sent" as the transfer, which is how the specification
+       defines a transfer, expects a read accepted in between to return the old value, and it
+       returns 0.
+     - editorial
+     - Clearing the statistics, and the AXI read row: "The clear edge is the ``clk`` edge that
+       follows the ``axi_clk`` edge at which ``axi_bvalid`` rises, whether or not ``axi_bready``
+       is high."
+     - ``test=clear``: with ``axi_bready`` held low for 20 cycles, a read accepted at the edge at
+       which ``axi_bvalid`` rises returns 0, and one accepted an ``axi_clk`` cycle earlier
+       returns the old value
+   * - 26
+     - A CLEAR is accepted on both write channels at ``axi_clk`` edge A, and ``axi_rst_n`` falls
+       before A+1. The synchronous reset reaches the register unit only at the third
+       ``axi_clk`` edge after the fall, so ``clear_cmd`` still rises at A+1 and the statistics
+       clear one ``clk`` cycle later, while ``axi_bvalid`` stays low. The outcome is fixed, but
+       the register reset row leaves it open ("may or may not take effect"), so neither the
+       testbench nor software can rely on it.
+     - minor
+     - Register reset row: "A CLEAR accepted on both write channels before ``axi_rst_n`` fell
+       takes effect. Its response is lost if it had not been taken."
+     - ``test=resets``: ``axi_rst_n`` falls in the cycle after a CLEAR is accepted, just before
+       ``axi_bvalid`` would rise and while it is high. With traffic stopped, every statistic
+       reads 0 after the release.
+   * - 27
+     - ``DROP_COUNT[0]`` holds 5 and ``rst_n`` falls just after ``clk`` edge X. The core registers
+       are reset at X+3 (Resets section), so a clear edge at X+1 or X+2 finds 5 and not 0 as the
+       core reset row says, and a drop can still be counted at X+1. The statistics read 0 from
+       X+3 on in every case.
+     - editorial
+     - Core reset row: "A clear edge from the fall of ``rst_n`` to the end of the first cycle
+       after the release has no visible effect, because the core reset clears the statistics at
+       the third ``clk`` edge after the fall and the ports stay closed until initialisation
+       ends."
+     - ``test=resets``: CLEAR writes with the clear edge 1, 2 and 3 cycles after ``rst_n`` falls
+       and in the first cycle after the release are answered OKAY, and every statistic then
+       reads 0
+   * - 28
+     - An enqueue accepted in cycle k-3 is dropped and counted in cycle k, which ends with the
+       clear edge, so its increment is discarded. The row on counter updates and AXI reads still
+       says that no increment is lost.
+     - editorial
+     - That row: "No increment is lost between two reads unless a clear edge lies between them."
+       The counted event row: "An event counted in the cycle that ends with the clear edge is
+       cleared with the old value."
+     - ``test=clear``: dropped enqueues accepted in each cycle from k-10 to k+2 give 1 after the
+       clear when accepted in k or later, 0 when accepted in k-8 or earlier, and 0 or 1 between
+   * - 29
+     - A one-bit error armed on a free-list push (``ECC_INJECT`` ``KIND`` = 1) is found by the
+       refill read that later pops the word. The refill waits while its macro's posted-write buffer
+       holds writes, so ``ECC_CORRECTED`` and ``ECC_LAST`` change in a cycle that follows no
+       request, and the traffic row gives no side of the clear for it. A CLEAR in mid-traffic can
+       leave ``ECC_CORRECTED`` at 0 or 1.
+     - minor
+     - Traffic row: "An error found by a free-list refill read follows no single request, and it
+       is counted on one side of the clear edge only."
+     - ``test=clear``: a one-bit free-list error is counted, a CLEAR after traffic stops reads 0,
+       and a CLEAR in mid-traffic gives 0 or 1 with ``ECC_LAST`` holding the word's address
+       exactly when the count is 1
+   * - 30
+     - Software that tests ``ID`` = 0x514D0002 before using ``CONTROL.CLEAR`` loses the clear on
+       any later revision. The split of ``ID`` into a name and a revision is defined nowhere, and
+       "Revision 0x514D0001" uses a register value as a revision number.
+     - editorial
+     - Registers section: "``ID[31:16]`` reads 0x514D and ``ID[15:0]`` holds the revision.
+       Revision 1 is release 1.0, and ``CONTROL.CLEAR`` exists from revision 2 on." Clearing the
+       statistics: "Revision 1 has no ``CLEAR`` and ignores bit 1."
+     - ``test=clear``: ``ID`` reads 0x514D0002 before the first CLEAR
+   * - 31
+     - The Registers section says that counters are cleared by ``CONTROL.CLEAR``, and
+       ``FREE_COUNT[b]`` is named a count, so a reader expects it to read 0 after a CLEAR. The
+       Clearing section keeps it (3,584 in an idle bank after initialisation). ``ECC_LAST`` is
+       cleared but is not a counter.
+     - editorial
+     - Registers section: "The statistics are ``DROP_COUNT``, ``TRUNC_COUNT``,
+       ``EMPTY_DEQ_COUNT``, ``ECC_CORRECTED`` and ``ECC_UNCORRECTABLE``, which are 32-bit counters
+       that wrap, and ``ECC_LAST``. They are cleared by a core reset, by initialisation and by
+       ``CONTROL.CLEAR``. ``FREE_COUNT`` is not a statistic."
+     - ``test=clear``: with traffic stopped, ``FREE_COUNT[0..3]`` read the same before and after
+       a CLEAR and every statistic reads 0 after it
+   * - 32
+     - After a CLEAR, ``ECC_LAST`` reads 0, which is also the value that a corrected word at cell
+       0x0000 leaves (the pre-allocated cell of queue 0, sub-list 0). ``ECC_LAST`` has no valid
+       bit, and the clear makes 0 its usual value.
+     - editorial
+     - ``ECC_LAST`` fields: "It holds an address only while ``ECC_CORRECTED`` or
+       ``ECC_UNCORRECTABLE`` is not 0, and reads 0 otherwise."
+     - ``test=clear``: a one-bit error on a descriptor of queue 0 written to cell 0x0000 gives
+       ``ECC_LAST`` = 0 with ``ECC_CORRECTED`` = 1, and a CLEAR gives 0 in both

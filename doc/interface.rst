@@ -372,7 +372,7 @@ Order where requests meet
      - The read returns the value before the write.
    * - counter update and AXI read
      - The read returns a value captured at most 4 ``clk`` cycles before the read data is sent.
-       No increment is lost.
+       No increment is lost between two reads unless a clear edge lies between them.
    * - ``CONTROL.CLEAR`` and a counted event
      - The clear acts at one ``clk`` edge, the clear edge (see Clearing the statistics). An event
        counted at the clear edge itself, that is in the cycle that ends with it, is discarded with
@@ -381,10 +381,13 @@ Order where requests meet
    * - ``CONTROL.CLEAR`` and traffic
      - No port closes or stalls. A request accepted in the cycle that ends with the clear edge, or
        later, is counted after the clear. A request accepted 8 or more cycles before the clear edge
-       is counted before it and cleared. A request in between is counted on one side only.
+       is counted before it and cleared. A request in between is counted on one side only. An
+       error found by a free-list refill read follows no single request, and it is counted on one
+       side of the clear edge only.
    * - ``CONTROL.CLEAR`` and AXI reads
-     - The clear edge is the first ``clk`` edge after the write response is sent (``axi_bvalid``
-       rises), one ``clk`` cycle later. A read whose address is accepted at the edge at which
+     - The clear edge is the ``clk`` edge that follows the ``axi_clk`` edge at which
+       ``axi_bvalid`` rises, whether or not ``axi_bready`` is high. A read whose address is
+       accepted at the edge at which
        ``axi_bvalid`` rises, or later, returns counts from the clear edge on, so with no event
        counted since it reads 0. A read accepted earlier may return the value before the clear.
    * - ``CONTROL.CLEAR`` and initialisation
@@ -392,15 +395,15 @@ Order where requests meet
        initialisation goes on and clears them once more when it rebuilds the lists. A write with
        ``INIT`` and ``CLEAR`` both set does both.
    * - ``CONTROL.CLEAR`` and a core reset
-     - A clear edge while the core is in reset, or in the first cycle after its release, finds the
-       statistics at 0 (the reset clears them) and leaves them at 0. The write is answered OKAY as
-       usual.
+     - A clear edge from the fall of ``rst_n`` to the end of the first cycle after the release
+       has no visible effect, because the core reset clears the statistics at the third ``clk``
+       edge after the fall and the ports stay closed until initialisation ends. The write is
+       answered OKAY as usual.
    * - ``CONTROL.CLEAR`` and a register reset
      - No write is accepted while ``axi_rst_n`` is low or in the cycles after its release before
-       the first transfer (see Resets). A CLEAR whose write response was sent before
-       ``axi_rst_n`` fell takes effect. One that was accepted on both write channels but not yet
-       answered when ``axi_rst_n`` fell gets no response and may or may not take effect. A CLEAR
-       in the first write accepted after the release acts as in any other cycle.
+       the first transfer (see Resets). A CLEAR accepted on both write channels before
+       ``axi_rst_n`` fell takes effect. Its response is lost if it had not been taken. A CLEAR in
+       the first write accepted after the release acts as in any other cycle.
 
 Initialisation
 --------------
@@ -425,12 +428,12 @@ A write of 1 to ``CONTROL.CLEAR`` clears the statistics: ``DROP_COUNT[0..3]``,
 ``FREE_COUNT``, the settings, ``STATUS.FATAL`` and ``FATAL_INFO`` keep their values, and no port
 closes or stalls. The write is answered OKAY, and the bit reads 0.
 
-The clear acts at a single ``clk`` edge, the clear edge, which is the first ``clk`` edge after
-the write response is sent. ``axi_bvalid`` rises at an ``axi_clk`` edge, which is also a ``clk``
-edge, so the clear edge comes one ``clk`` cycle later. After the clear edge each statistic holds
-only what was counted after it. The table of where requests meet gives the clear's order against
-counted events, traffic, AXI reads, initialisation and both resets. Revision 0x514D0001 of the
-block (release 1.0) has no ``CLEAR``, and there the bit is ignored.
+The clear acts at a single ``clk`` edge, the clear edge. It is the ``clk`` edge that follows the
+``axi_clk`` edge at which ``axi_bvalid`` rises, whether or not ``axi_bready`` is high, so it
+comes one ``clk`` cycle after the write response is raised. After the clear edge each statistic
+holds only what was counted after it. The table of where requests meet gives the clear's order
+against counted events, traffic, AXI reads, initialisation and both resets. Revision 1 has no
+``CLEAR`` and ignores bit 1.
 
 Errors
 ------
@@ -453,12 +456,15 @@ answered empty reads nothing, so it never counts an error.
 Registers
 ---------
 
-The registers are 32 bits wide at 12-bit byte addresses, with address bits 1:0 ignored. A mapped
-address answers OKAY, an unmapped one SLVERR with read data 0. Writes to read-only registers and
+The registers are 32 bits wide at 12-bit byte addresses. An address whose bits 1:0 are not 00 is
+unmapped. A mapped address answers OKAY, an unmapped one SLVERR with read data 0. Writes to read-only registers and
 to reserved bits are ignored, and reserved bits read 0. Write strobes select the bytes written.
 The interface takes one write and one read at a time. Settings are reset by ``axi_rst_n`` only.
-Counters are 32 bits, wrap, and are cleared by a core reset, by initialisation and by
-``CONTROL.CLEAR``. ``ID`` tells the revision: 0x514D0002 has ``CONTROL.CLEAR``.
+The statistics are ``DROP_COUNT``, ``TRUNC_COUNT``, ``EMPTY_DEQ_COUNT``, ``ECC_CORRECTED`` and
+``ECC_UNCORRECTABLE``, which are 32-bit counters that wrap, and ``ECC_LAST``. They are cleared by
+a core reset, by initialisation and by ``CONTROL.CLEAR``. ``FREE_COUNT`` is not a statistic.
+``ID[31:16]`` reads 0x514D and ``ID[15:0]`` holds the revision. Revision 1 is release 1.0, and
+``CONTROL.CLEAR`` exists from revision 2 on.
 
 .. list-table::
    :header-rows: 1
@@ -471,13 +477,13 @@ Counters are 32 bits, wrap, and are cleared by a core reset, by initialisation a
    * - 0x000
      - ID
      - RO
-     - 0x514D0002 (revision 2; release 1.0 read 0x514D0001)
+     - 0x514D0002 (revision 2)
    * - 0x004
      - CONTROL
      - WO
      - bit 0 INIT, writing 1 starts the init command; bit 1 CLEAR, writing 1 clears the
-       statistics counters (see Clearing the statistics). Both read 0, and a write with both set
-       does both.
+       statistics (see Clearing the statistics). Both read 0, and a write with both set does
+       both. INIT and CLEAR act only when ``axi_wstrb[0]`` is 1.
    * - 0x008
      - STATUS
      - RO
@@ -500,7 +506,8 @@ Counters are 32 bits, wrap, and are cleared by a core reset, by initialisation a
      - ECC_LAST
      - RO
      - [13:0] address of the last corrected or uncorrectable word, [16] it was uncorrectable.
-       Cleared with the counters, by ``CONTROL.CLEAR`` too.
+       It holds an address only while ``ECC_CORRECTED`` or ``ECC_UNCORRECTABLE`` is not 0, and
+       reads 0 otherwise.
    * - 0x01C
      - ECC_INJECT
      - RW
@@ -525,7 +532,8 @@ Counters are 32 bits, wrap, and are cleared by a core reset, by initialisation a
    * - 0x060
      - EMPTY_DEQ_COUNT
      - RO
-     - dequeues answered empty
+     - dequeues that found their queue empty. A dequeue answered empty only because of a fatal
+       error is not counted.
    * - 0x070 + 4b
      - FREE_COUNT[b]
      - RO
