@@ -8,6 +8,7 @@ BYPASS_DEPTH ?= 32
 include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
+include eco/eco1.mk
 
 .PHONY: all lint bench model reference signoff-ci signoff-early signoff ci clean
 
@@ -80,8 +81,10 @@ KIT_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
 
 .PHONY: checks targets scan-shift four-state
 
+FLOORPLAN_DEF ?= $(BUILD)/floorplan/queue_manager.def
+
 targets: $(BUILD)/final/queue_manager.def
-	python3 scripts/check_targets.py --build $(BUILD)
+	python3 scripts/check_targets.py --build $(BUILD) --floorplan $(FLOORPLAN_DEF)
 
 scan-shift:
 	python3 scripts/scan_shift.py --netlist $(BUILD)/final/queue_manager.v --cells $(KIT_CELL_MODELS) \
