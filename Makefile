@@ -29,12 +29,20 @@ signoff-ci:
 signoff-early: $(BUILD)/place/queue_manager.def
 	signoff run signoff/queue_manager.toml --early $< -j $(THREADS) --out $(BUILD)/signoff-early
 
-# the block rebuilt to GDS, every check of the sign-off command in both modes with its figures
-# recorded in runs/, then the project's own checks, which read the sign-off's parasitics. A
-# release takes SIGNOFF_FLAGS=--release, which compares the figures with runs/ instead.
+# Release 1.0 rebuilt to GDS, every check of the sign-off command in both modes with its figures
+# recorded in runs/, then the project's own checks, which read the sign-off's parasitics; then
+# the same for release 1.1, the change on 1.0's routed database. A release takes
+# SIGNOFF_FLAGS=--release, which compares the figures with runs/ instead.
 SIGNOFF_FLAGS ?= --record
 
-signoff: final
+.PHONY: signoff signoff-1.0 signoff-1.1
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
+	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
+	exit $$status
+
+signoff-1.0: final
 	@status=0; \
 	signoff run signoff/queue_manager.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
@@ -42,15 +50,27 @@ signoff: final
 	$(MAKE) --no-print-directory pictures || status=1; \
 	exit $$status
 
-# a release: the sign-off's release bars, every own check, and the hand-off views with their
-# manifest, which names the run
-.PHONY: release
+signoff-1.1: eco1
+	@status=0; \
+	$(MAKE) --no-print-directory eco1-signoff || status=1; \
+	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	$(MAKE) --no-print-directory eco1-pictures || status=1; \
+	exit $$status
+
+# a release: the sign-off's release bars for both, every own check, and the hand-off views of
+# release 1.1 with their manifest, which names the run
+.PHONY: release handoff handoff-1.0
 release:
-	$(if $(RUN),,$(error name the run, as in RUN=r11))
+	$(if $(RUN),,$(error name the run, as in RUN=r13))
 	@status=0; \
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
 	$(MAKE) --no-print-directory handoff RUN=$(RUN) || status=1; \
 	exit $$status
+
+handoff: eco1-handoff
+
+handoff-1.0:
+	$(MAKE) --no-print-directory block-handoff RELEASE=1.0
 
 # every step runs even after one has failed, so that a landing shows all its faults
 define run_steps
@@ -66,7 +86,7 @@ echo "$(1): $$passed passed, $$(echo $$failed | wc -w) failed"; \
 test -z "$$failed"
 endef
 
-CI_STEPS = tools reference signoff-ci place equiv-place signoff-early check_floorplan
+CI_STEPS = tools reference eco1-signoff-ci place equiv-place signoff-early check_floorplan
 
 ci:
 	$(call run_steps,ci,$(CI_STEPS))

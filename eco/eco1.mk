@@ -26,7 +26,7 @@ $(ECO1_RTL): $(ECO1_SRC)/design.json
 $(ECO1)/synth/queue_manager.v: $(ECO1_SRC)/design.json FORCE
 	$(MAKE) --no-print-directory synth BUILD=$(ECO1) RTL_FILES="$(ECO1_RTL)"
 
-.PHONY: eco1-src eco1-synth eco1 eco1-equiv eco1-signoff eco1-checks eco1-handoff eco1-pictures
+.PHONY: eco1-src eco1-synth eco1 eco1-equiv eco1-signoff eco1-checks eco1-handoff eco1-pictures eco1-signoff-ci
 eco1-src: $(ECO1_SRC)/design.json
 eco1-synth: $(ECO1)/synth/queue_manager.v
 
@@ -69,7 +69,12 @@ eco1-checks: eco1
 	$(ECO1_MAKE) checks
 
 eco1-handoff: eco1
-	$(ECO1_MAKE) handoff RUN=$(RUN) RELEASE=1.1
+	$(ECO1_MAKE) block-handoff RUN=$(RUN) RELEASE=1.1
+
+# the patched RTL and bench, for CI
+eco1-signoff-ci: $(ECO1_SRC)/design.json
+	signoff run $(ECO1_CONFIG) -D build=$(BUILD) --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(ECO1)/signoff-ci
 
 # the block and the change up close, with the change's cells and nets highlighted
 $(ECO1)/pictures/change_block.png $(ECO1)/pictures/change_detail.png &: $(ECO1)/final/queue_manager.def \

@@ -68,12 +68,12 @@ $(HANDOFF)/loop_slack_%.rpt: $(LOOP_SLACK_DIR)/loop_slack_%.rpt
 	@mkdir -p $(@D)
 	cp $< $@
 
-# views builds and checks everything; handoff adds the manifest, which names the run
-.PHONY: views handoff
+# views builds and checks everything; block-handoff adds the manifest, which names the run
+.PHONY: views block-handoff
 views: $(HANDOFF_VIEWS) $(HANDOFF_TABLES)
 	rm -f $(HANDOFF)/manifest.txt
 	python3 scripts/handoff.py check --handoff $(HANDOFF) --signoff $(SIGNOFF_DIR) --build $(BUILD) \
 	  --views $(VIEWS) --spef $(VIEW_SPEF) --gds-time $(GDS_TIME)
 
-handoff: views
+block-handoff: views
 	python3 scripts/handoff.py manifest --handoff $(HANDOFF) --signoff $(SIGNOFF_DIR) --run '$(RUN)' --release $(RELEASE)

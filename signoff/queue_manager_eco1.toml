@@ -78,7 +78,8 @@ reason = "release 1.1 is a change to the routed database of release 1.0, which i
 
 # the change's size (derived in its run record): two flops with their command and edge logic
 # (7 cells), the statistics' clear into three nets (3) and ID bit 1 (1), with no start cell
-# moved, removed or resized
+# moved, removed or resized; the 11 new nets and the 17 nets that gain or lose a pin are the
+# only ones routed again
 [[goal]]
 figure = "cells_added"
 max = 11.0
@@ -94,3 +95,7 @@ max = 0.0
 [[goal]]
 figure = "cells_resized"
 max = 0.0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 28.0
