@@ -55,12 +55,10 @@ $(ECO1)/equiv/proved: $(ECO1)/final/queue_manager.v $(ECO1)/synth/queue_manager.
 eco1: $(ECO1)/final/queue_manager.gds $(ECO1)/equiv/proved
 eco1-equiv: $(ECO1)/equiv/proved
 
-# Later steps read the change's output as the final stage of a build folder of its own. The
-# -o flags keep make from rebuilding that stage through the flow of release 1.0.
-ECO1_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1) RTL_FILES="$(ECO1_RTL)" \
-  FLOORPLAN_DEF=$(BUILD)/floorplan/queue_manager.def \
-  -o $(ECO1)/final/inputs.sha256 -o $(ECO1)/final/queue_manager.gds \
-  -o $(ECO1)/final/queue_manager.odb -o $(ECO1)/synth/inputs.sha256 -o $(ECO1)/synth/queue_manager.v
+# Later steps read the change's output as the final stage of a build folder of its own, which
+# make takes as given rather than rebuilding it through the flow of release 1.0.
+ECO1_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1) RTL_FILES="$(ECO1_RTL)" FINAL_GIVEN=1 \
+  FLOORPLAN_DEF=$(BUILD)/floorplan/queue_manager.def
 
 eco1-signoff: eco1
 	signoff run $(ECO1_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF)

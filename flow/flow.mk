@@ -59,8 +59,6 @@ $(BUILD)/route/queue_manager.def: $(BUILD)/route/queue_manager.odb
 # same file (release 1.0's commit time)
 GDS_TIME = 2026-12-21T03:47:53Z
 
-final_inputs = $(BUILD)/eco/queue_manager.odb $(FLOW_COMMON) flow/finish.tcl flow/gds.py
-$(eval $(call content_stamp,$(BUILD)/final,$(final_inputs),GDS_TIME=$(GDS_TIME)))
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -72,11 +70,18 @@ GDS_CELLS = $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavou
 GDS_MERGE = klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" \
   -rd allow_empty="fake.*" -rd time=$(GDS_TIME) -r flow/gds.py
 
+# A build folder whose final stage another script wrote (FINAL_GIVEN, as release 1.1's change
+# does) takes it as it is, so that the checks below never rebuild it through these stages.
+ifndef FINAL_GIVEN
+final_inputs = $(BUILD)/eco/queue_manager.odb $(FLOW_COMMON) flow/finish.tcl flow/gds.py
+$(eval $(call content_stamp,$(BUILD)/final,$(final_inputs),GDS_TIME=$(GDS_TIME)))
+
 $(BUILD)/final/queue_manager.gds: $(BUILD)/final/inputs.sha256
 	$(FLOW_ENV) $(PNR) flow/finish.tcl > $(BUILD)/final/finish.log 2>&1 \
 	  || { tail -20 $(BUILD)/final/finish.log; exit 1; }
 	$(GDS_MERGE) -rd def=$(BUILD)/final/queue_manager.def -rd out=$@ > $(BUILD)/final/gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/final/gds.log; rm -f $@; exit 1; }
+endif
 
 $(BUILD)/final/queue_manager.def $(BUILD)/final/queue_manager.v: $(BUILD)/final/queue_manager.gds
 
