@@ -110,8 +110,10 @@ scan-shift:
 	python3 scripts/scan_shift.py --netlist $(BUILD)/final/queue_manager.v --cells $(KIT_CELL_MODELS) \
 	  --models $(CELL_MODELS) --simulator '$(SIM_RUN)' --out $(BUILD)/scan-shift
 
+RESET_X_BENCH ?= tb/reset_x/reset_x_tb.sv
+
 four-state:
-	python3 scripts/four_state_reset.py --rtl $(RTL_FILES) --netlist synth=$(SYNTH_NETLIST) \
+	python3 scripts/four_state_reset.py --rtl $(RTL_FILES) --testbench $(RESET_X_BENCH) --netlist synth=$(SYNTH_NETLIST) \
 	  --netlist final=$(BUILD)/final/queue_manager.v --cells $(KIT_CELL_MODELS) --models $(CELL_MODELS) \
 	  --simulator '$(SIM_RUN)' --out $(BUILD)/four-state
 

@@ -289,12 +289,13 @@ def check_netlist_and_layout(args, signals, faults):
 
     # the layout and the database are those the sign-off judged
     report = json.loads(read_text(os.path.join(args.signoff, "report.json")))
-    judged = {os.path.basename(path): digest for path, digest in report.get("inputs", {}).items()
-              if path.endswith((f"final/{DESIGN}.gds", f"final/{DESIGN}.def"))}
+    # (a sign-off with a frozen table also reads the start's DEF, so the paths must match whole)
+    judged = {os.path.normpath(path): digest for path, digest in report.get("inputs", {}).items()}
     for name, path in ((f"{DESIGN}.gds", os.path.join(args.handoff, f"{DESIGN}.gds")),
                        (f"{DESIGN}.def", os.path.join(args.build, "final", f"{DESIGN}.def"))):
-        if judged.get(name) != sha256(path):
-            faults.append(f"{name}: not the file that the sign-off judged")
+        source = os.path.normpath(os.path.join(args.build, "final", name))
+        if judged.get(source) != sha256(path):
+            faults.append(f"{name}: not the file that the sign-off judged ({source})")
 
     # one top cell, the die's outline, and every SRAM of the netlist under its LEF name
     layout = klayout.db.Layout()
