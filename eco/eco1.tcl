@@ -562,6 +562,52 @@ while {([worst min fast] < $hold_target || [worst max slow] < 0.0) && $round < 3
 }
 unset_dont_touch [get_cells [dict keys $statuses]]
 
+# Release 1.0 lets the top hold axi_clk's edge at its pin from 40.1 ps before clk's to 79.9 ps
+# after it, a window set by the hold of the crossing paths at the fast corner. The new edge
+# detector's path from axi_clk came out shorter (13.5 ps of hold on the first trial), which would
+# narrow that window, so buffers go in front of it until its hold slack reaches the target. Each
+# BUFx2 added 11.7 ps there on the trial.
+set crossing_target 45.0
+set detector {u_control.clear_cmd_q$_SDFF_PP0_/D}
+proc detector_hold {} {
+  return [path_slack [find_timing_paths -path_delay min -to [get_pins $::detector] -scenes fast]]
+}
+set crossing_rounds 0
+while {[detector_hold] < $crossing_target && $crossing_rounds < 3} {
+  incr crossing_rounds
+  set count [expr {int(ceil(($crossing_target - [detector_hold]) / 11.0))}]
+  set before [lmap inst [$block getInsts] {$inst getName}]
+  global_route -start_incremental
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $detector] \
+      -buffer_name eco1_crossing_delay -net_name eco1_crossing_delay
+  }
+  lock_start
+  detailed_placement
+  unlock_start
+  set ::touched {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $before [$inst getName]] >= 0} {
+      continue
+    }
+    lappend added $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        touch [$iterm getNet]
+      }
+    }
+  }
+  puts "crossing round $crossing_rounds: $count buffers, [dict size $touched] nets routed again"
+  global_connect
+  route_touched
+  read_extracted crossing$crossing_rounds
+  report_round crossing$crossing_rounds
+}
+puts "crossing: hold at the edge detector [figure [detector_hold]] ps at the fast corner, target $crossing_target"
+if {[detector_hold] < $crossing_target} {
+  error "the edge detector's hold stays under $crossing_target ps"
+}
+
 filler_placement FILLER*_ASAP7_75t_*
 global_connect
 check_placement
@@ -575,7 +621,7 @@ if {[file exists $work/drc.rpt]} {
   set violations [regexp -all -line {^violation type:} [read $report]]
   close $report
 }
-puts "change: [llength $added] cells added, $round repair rounds, $violations routing violations"
+puts "change: [llength $added] cells added, $round repair rounds, $crossing_rounds crossing rounds, $violations routing violations"
 
 set report [open $work/change.txt a]
 puts $report "cells after repair"

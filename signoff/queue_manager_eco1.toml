@@ -77,12 +77,13 @@ except = ["u_regs.clear_cmd*", "u_control.clear_cmd_q*"]
 reason = "release 1.1 is a change to the routed database of release 1.0, which integration holds; the two excepted flops are the clear's new registers, added to the clock tree as sinks"
 
 # the change's size (derived in its run record): two flops with their command and edge logic
-# (7 cells), the statistics' clear into three nets (3) and ID bit 1 (1), with no start cell
-# moved, removed or resized; the 11 new nets and the 17 nets that gain or lose a pin are the
-# only ones routed again
+# (7 cells), the statistics' clear into three nets (3), ID bit 1 (1) and three buffers that keep
+# the edge detector's hold inside release 1.0's crossing window (3), with no start cell moved,
+# removed or resized; the 14 new nets and the 17 nets that gain or lose a pin are the only ones
+# routed again
 [[goal]]
 figure = "cells_added"
-max = 11.0
+max = 14.0
 
 [[goal]]
 figure = "cells_removed"
@@ -98,4 +99,4 @@ max = 0.0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 28.0
+max = 31.0
