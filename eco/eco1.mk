@@ -14,11 +14,11 @@ ECO1_FINAL = $(addprefix $(ECO1)/final/queue_manager.,odb def v)
 $(eval $(call content_stamp,$(ECO1_SRC),$(ECO1_PATCH) design.json $(RTL_FILES) $(wildcard tb/*.sv tb/*.f) scripts/eco_design.py))
 
 $(ECO1_SRC)/design.json: $(ECO1_SRC)/inputs.sha256
-	rm -rf $(ECO1_SRC)/rtl $(ECO1_SRC)/tb
+	rm -rf $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $@
 	mkdir -p $(ECO1_SRC)
-	cp -r rtl tb $(ECO1_SRC)/
+	cp -r rtl tb design.json $(ECO1_SRC)/
 	patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch -s < $(ECO1_PATCH)
-	python3 scripts/eco_design.py --design design.json --prefix $(ECO1_SRC) --out $@
+	python3 scripts/eco_design.py --design $@ --prefix $(ECO1_SRC) --out $@
 
 $(ECO1_RTL): $(ECO1_SRC)/design.json
 
