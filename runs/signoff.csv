@@ -14,3 +14,18 @@ queue_manager,setup_slack_ns,0.124046
 queue_manager,synth_cells,48449
 queue_manager,timed_endpoints,44026
 queue_manager,wire_length_um,594665
+queue_manager_eco1,bench_dequeue_mcells_per_s,899.3
+queue_manager_eco1,bench_enqueue_mcells_per_s,899.3
+queue_manager_eco1,cell_area_um2,8343.46
+queue_manager_eco1,core_area_um2,66395.2
+queue_manager_eco1,die_area_um2,68673
+queue_manager_eco1,excepted_endpoints,16
+queue_manager_eco1,exceptions,6
+queue_manager_eco1,hold_slack_ns,0.012308
+queue_manager_eco1,max_delays_ns,1.111
+queue_manager_eco1,period_ns,1.111
+queue_manager_eco1,power_mw,106.273
+queue_manager_eco1,setup_slack_ns,0.123739
+queue_manager_eco1,synth_cells,48034
+queue_manager_eco1,timed_endpoints,44030
+queue_manager_eco1,wire_length_um,594886
