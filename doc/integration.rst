@@ -10,6 +10,39 @@ Figures below come from run r10 unless another run is named. Clock figures are m
 clocks`` on the routed database with the sign-off's parasitics, one session per corner, and
 written to ``build/clocks/``.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the statistics clear (``CONTROL.CLEAR``) to release 1.0, and ``ID`` reads
+0x514D0002, revision 2 (see *Interface*, Clearing the statistics). Software tells the two
+releases apart by ``ID[15:0]``. No port, pin, timing budget or reset behaviour changes.
+
+The change was made on the routed database of release 1.0 and signed off against it (run r12):
+the outline, the pins and their order, the place of every cell of release 1.0 and the clock
+trees are those of release 1.0, and 14 cells were added and 31 nets routed again. The top can
+keep its floorplan, its pin connections and its clock trees. The views of release 1.1 come from
+the changed database with a manifest that names release 1.1 (``make handoff``). The LEF abstract
+and ``pin_order.txt`` are equal to those of release 1.0. The GDS, the netlist, the parasitics and
+the timing models are new, and the top must take them together. Read back at the generated top
+(run r13), the port paths of the models of release 1.1 differ from those of release 1.0 by at
+most 1.7 ps. ``axi_rdata`` leaves up to 1.7 ps later at SS (1.0 ps at FF), and every other port
+moved by at most 0.6 ps. The constraints for the top (``queue_manager_func.sdc``,
+``queue_manager_shift.sdc``) are equal to those of release 1.0.
+
+Two flip-flops are new, ``u_regs.clear_cmd`` on ``axi_clk`` and ``u_control.clear_cmd_q`` on
+``clk``, so ``clk`` has 9,726 registers and ``axi_clk`` 244. They are not on the scan chains,
+whose length and order are those of release 1.0, so ATPG must treat them as non-scan flops. The
+insertion delays in the tables below hold for release 1.1 to within 0.4 ps. The clear command
+crosses from ``axi_clk`` into ``clk``, so 138 ``axi_clk`` registers now feed 440 ``clk``
+registers (2,368 pairs).
+
+The window for the edge of ``axi_clk`` at its pin narrows on one side. The new command flop
+loads the ``axi_clk`` leaf of ``u_regs.r_data_q[0]``, whose hold from ``clk`` at FF falls from
+80.0 to 78.6 ps. With release 1.1 the top must hold the rising edge of ``axi_clk`` at its pin
+between 40 ps before and 78 ps after the rising edge of ``clk`` (``make clocks``: lead 40.3 ps,
+lag 78.6 ps, against 40.1 and 79.9 in release 1.0). The edge detector's input was given hold so
+that the lead side is not narrowed.
+
 Pins
 ----
 
@@ -138,11 +171,12 @@ and the reverse holds when it leads.
      - 439.3 / 72.7
      - 609.2 / 40.1
 
-The top must therefore hold the rising edge of ``axi_clk`` at its pin between 40 ps before and
-79 ps after the rising edge of ``clk`` at its pin, at every corner, including its own uncertainty
-between the two. The limits come from the hold of the crossing paths at the fast corner, and the
-slacks already contain the block's own uncertainty of 30 ps for setup and 8 ps for hold. The
-edges meet in scan shift as in the functional mode, so the same hold limits apply there.
+For release 1.0, the top must therefore hold the rising edge of ``axi_clk`` at its pin between
+40 ps before and 79 ps after the rising edge of ``clk`` at its pin, at every corner, including
+its own uncertainty between the two (78 ps for release 1.1). The limits come from the hold of
+the crossing paths at the fast corner, and the slacks already contain the block's own
+uncertainty of 30 ps for setup and 8 ps for hold. The edges meet in scan shift as in the
+functional mode, so the same hold limits apply there.
 
 Timing models
 -------------
@@ -403,9 +437,10 @@ M1 to M7 and needs no space outside its outline.
 Views
 -----
 
-``make handoff RUN=NAME`` writes the views below to ``build/handoff/`` from the routed database of
-a signed-off run, after ``make signoff``, whose outputs the checks read. Built views are not kept
-in the repository. The build stops on a view that is missing, empty or fails its check.
+``make handoff RUN=NAME`` writes the views below to ``build/eco1/handoff/`` from the changed
+database of release 1.1, and ``make handoff-1.0 RUN=NAME`` writes those of release 1.0 to
+``build/handoff/``. Either runs after ``make signoff``, whose outputs the checks read. Built views
+are not kept in the repository. The build stops on a view that is missing, empty or fails its check.
 
 .. list-table::
    :header-rows: 1
@@ -438,7 +473,7 @@ in the repository. The build stops on a view that is missing, empty or fails its
      - each model's port arcs against the sign-off's port paths, with the cause of every
        difference over 1 ps
    * - ``manifest.txt``
-     - SHA-256 of each file, the commit and the run
+     - SHA-256 of each file, the release, the commit and the run
 
 The check holds the abstract to the routed database: its size equals the die, every signal pin
 lies on the edge and layer that ``pin_order.txt`` gives, M1 to M7 are obstructed over the whole

@@ -143,3 +143,14 @@ run are also written to ``signoff.csv`` by its ``--record`` option.
      - 0
      - 8,342
      - `r11 <r11_release.rst>`_
+   * - r12
+     - a3d90d6 (release 1.1 change on the routed r10 layout)
+     - sign-off of release 1.1, SIGNOFF PASS
+     - 48,034 / 54,447
+     - +123.7
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 8,343
+     - `r12 <r12_eco1.rst>`_
