@@ -192,7 +192,9 @@ rises (it returns the cleared value with no cycle to spare, so the clear term mu
 registered again in the core), INIT and CLEAR in one write or in consecutive writes, a CLEAR
 during initialisation or around the release of either reset, and a CLEAR in the fatal state. The
 register and control units with the intended change were simulated for the clear edge, the read
-boundary and rows 23, 24 and 26. The testbench runs in the last column are still to be written.
+boundary and rows 23, 24 and 26. The testbench runs in the last column are part of the bench of
+release 1.1 (``test=clear`` and ``test=resets``), and they pass in its sign-off (runs r12 and
+r14).
 
 .. list-table::
    :header-rows: 1

@@ -154,3 +154,25 @@ run are also written to ``signoff.csv`` by its ``--record`` option.
      - 0
      - 8,343
      - `r12 <r12_eco1.rst>`_
+   * - r13
+     - 2a99ae9 (release 1.1 on the bench of r12)
+     - release run of 1.0 and 1.1, SIGNOFF PASS for both
+     - 48,449 / 54,433; 48,034 / 54,447
+     - +124.0; +123.7
+     - 0
+     - +12.3; +12.3
+     - 0
+     - 0
+     - 8,342; 8,343
+     - `r14 <r14_release.rst>`_
+   * - r14
+     - 97ced22
+     - release 1.1 (and 1.0 rebuilt), SIGNOFF PASS for both
+     - 48,449 / 54,433; 48,034 / 54,447
+     - +124.0; +123.7
+     - 0
+     - +12.3; +12.3
+     - 0
+     - 0
+     - 8,342; 8,343
+     - `r14 <r14_release.rst>`_

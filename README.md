@@ -17,6 +17,9 @@ the south strip.
 
 ## Targets
 
+The table gives release 1.0 as signed off in r10; release 1.1, the same layout with the
+statistics clear added, has its own table under Release 1.1.
+
 | target | specification | measured | commit, run |
 |---|---|---|---|
 | setup at SS 0.63 V 100 C | 1.111 ns, uncertainty 30 ps, 5% OCV | +124.0 ps (func), sign-off, extracted | 83be553, r10 |
@@ -41,6 +44,55 @@ database that repairs hold on the sign-off's extraction; the record
 [runs/r10_closure.rst](runs/r10_closure.rst) traces the cause and sets the flow's last slack
 against the sign-off's, endpoint by endpoint. The SRAM views are typical only, so every figure
 that involves the macros' timing or power is an estimate.
+
+## Release 1.1
+
+Release 1.1 is commit 97ced22, run r14 ([runs/r14_release.rst](runs/r14_release.rst)). It adds
+the statistics clear: software can clear the statistics counters without stopping traffic,
+which release 1.0 could do only by a core reset or an initialisation, both of which discard
+every queued cell. The change was made as on a block that integration already holds. rtl/,
+tb/, constraints/ and the flow up to the routed database of release 1.0 are unchanged, so `make`
+still rebuilds release 1.0. The RTL and bench changes are a patch (eco/clear_statistics.patch)
+applied to a copy under build/eco1/src, and the layout change is a scripted stage on the routed
+database of release 1.0 (eco/eco1.tcl), signed off by its own configuration
+(signoff/queue_manager_eco1.toml) with the same locked limits, a frozen table and its own goals.
+The change's record is [runs/r12_eco1.rst](runs/r12_eco1.rst).
+
+`make release RUN=r14` from a fresh clone of 97ced22 beside the project's checkout ended in
+SIGNOFF PASS for both configurations. Release 1.0 passed with 29 checks, its record check
+comparing the run with r10's figures in runs/signoff.csv. Release 1.1 passed under the release
+bars with 30 checks, frozen among them (applicable and passing), and its record check compared
+the run with r12's figures. All six own checks passed on each database, and `make handoff` built
+and checked the 16 views of release 1.1 with a manifest that names release 1.1, the commit and
+the run. The routed DEF of release 1.0 in that run is byte for byte the one that the commit of
+r10 (83be553) builds.
+
+| item | release 1.0 | release 1.1 |
+|---|---|---|
+| ports, pins, pin order, outline | as specified | unchanged (LEF abstract and pin order equal to release 1.0's) |
+| `CONTROL` bit 1 | no function | `CLEAR`: a write of 1 clears `DROP_COUNT[0..3]`, `TRUNC_COUNT[0..3]`, `EMPTY_DEQ_COUNT`, `ECC_CORRECTED`, `ECC_UNCORRECTABLE` and `ECC_LAST`, and nothing else; reads 0 |
+| `ID` | 0x514D0001 | 0x514D0002 |
+| edge of `axi_clk` at its pin, against `clk` | 40 ps before to 79 ps after | 40 ps before to 78 ps after |
+| cells | 54,433 placed | 14 added (two non-scan flops), none moved, removed or resized; 31 nets routed again |
+
+| target | specification | release 1.1 (r14) |
+|---|---|---|
+| setup at SS | 1.111 ns, uncertainty 30 ps, 5% OCV | +123.7 ps (release 1.0: +124.0) |
+| hold at FF | uncertainty 8 ps | +12.3 ps (func), +13.2 ps (shift), as release 1.0 |
+| throughput each way | at least 855 M cells/s | 899.3 M cells/s |
+| latency | enqueue 4 cycles, dequeue 7 | 4 and 6 cycles |
+| die area | at most 68,673 um2 | 68,673 um2, unchanged |
+| placed cells | about 50,000 | 54,447 (+8.9%) |
+| static IR drop | 3% per rail | 1.64% VDD, 2.10% VSS at 106.3 mW (TT) |
+| SLVT share | at most 32% | 7.6% |
+| loop slack | none negative | +168.8 ps setup, +21.8 ps hold |
+| coverage | 90% of lines and branches | 99.7%, 98.9% |
+| mutants | 85% of all, 70% of control | 26 of 30, 18 of 20 |
+| frozen and goals | ports, pins, outline, placement, clock tree kept; the change's own size | 0 changes; 14 cells added, 31 nets routed again, none moved, removed or resized |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, release bars |
+
+What the top must know of release 1.1 is in the integration notes (doc/integration.rst, Release
+1.1): the ID, the narrower `axi_clk` window, the two non-scan flops, and which views changed.
 
 ## Release 1.0
 
@@ -85,6 +137,40 @@ twelve bench runs, were compared with the design's cycle by cycle on the r09 net
 | 12 | the register interface's reset synchronizer one stage shorter | The AXI readies rise one axi_clk cycle sooner after axi_rst_n is released. The specification bounds only the latest first transfer (within 8 axi_clk cycles), and a two-state simulation has no metastability. |
 | 96 | the half that a bank's refill request names, in a cycle after a grant in which neither half can be refilled | No request is raised in that cycle, so only the address of the disabled macro differs; the port traces of all twelve bench runs equal the design's. |
 | 100 | BRESP recomputed in every cycle | BRESP then differs only while BVALID is low, where AXI4-Lite and the specification leave it undefined. |
+
+Release 1.1 (r12, r13 and r14) has the same six survivors, since the draw follows each
+expression's own text and the patch changed none of theirs. What stays open for release 1.1:
+
+- The sign-off's draw holds no mutant in the new logic, and neither does a second draw
+  (`--seed 1`). On the bench of r12 that second draw caught only 24 of 30, under the bar of 85%,
+  and 16 of 20 control mutants. Of its ten survivors, three (the init drain not waiting for an
+  enqueue's response, one posted-write entry losing address bit 10, and a free list's busy flag
+  clearing a cycle early) break rules of the specification, and the bench of 97ced22 has a case
+  for each. That draw now catches 26 of 30 and 17 of 20. Its other seven survivors were traced
+  by port traces, shadow checks beside the RTL and reasoning, with no formal proof. Four change
+  nothing at the ports (the payload clock gate's enable, a check-bit error, a free-list push into
+  a full FIFO, and a toggle that is right in every result cycle). Three change only what the
+  specification leaves free (the empty events near the end of initialisation 17 to 19 cycles
+  earlier, the refill threshold and so the choice of free cell, and `axi_arready` one cycle later
+  after a read).
+- The new logic was mutated by hand instead: 22 mutants of the command flop, the edge
+  detector, the counters' clear terms, `ID` and the `CONTROL` read, run against the bench of
+  r12. 17 were caught. Of the five survivors, one (a drop increment kept in the clear cycle) is
+  caught by the bench of 97ced22, which checks that a truncation's `DROP_COUNT` and `TRUNC_COUNT`
+  land on the same side of the clear edge. Four survive. A lost reset of either new flop can only add or
+  remove a clear edge in the first cycle after a core reset, which the specification makes
+  invisible. An edge detector replaced by the level, or firing on both edges, adds a second
+  clear one or two cycles after the first. That moves only requests accepted one to four
+  cycles before the clear edge, whose side the specification leaves free (7 to 1 cycles
+  before it).
+- The bench's two random runs of release 1.0 (seeds 1 and 2, each from a reset) are one run of
+  two passes in release 1.1 (`+test=random +seed=1 +passes=2`, the second pass starting from
+  an initialisation), because the sign-off takes at most 12 bench runs and the clear needed a
+  run of its own (`test=clear`).
+- The two new flops are not on the scan chains.
+- The bench's back-to-back CLEAR writes reach their clear edges 8 `clk` cycles apart, as its
+  register master issues them, not at the shortest spacing of three `axi_clk` cycles (6 `clk`
+  cycles) that the interface allows.
 
 Limits of the views and the checks:
 
@@ -134,19 +220,33 @@ sign-off's timing already covers the whole block.
 | constraints/ | the functional and scan-shift constraints |
 | flow/, scripts/ | the layout scripts by stage, run by make, and the floorplan check |
 | tools/ | the tool commands, the synthesis script and their versions (see tools/README.rst) |
-| signoff/ | the sign-off configuration, the specification's limits, and the open items (pending) when there are any |
+| signoff/ | the sign-off configurations of both releases, the specification's limits, and the open items (pending) when there are any |
+| eco/ | release 1.1: the patch of the RTL and bench, the change stage on the routed database of release 1.0, its make rules and its picture script |
 | runs/ | the table of runs and a record of each run that decided something |
 
 ## Building and testing
 
 `make place` takes the RTL through synthesis, floorplan, pins, power grid, scan insertion and
 placement into build/, and `make final` on through the clock trees, routing and the hold ECO to
-the GDS. `make ci` is the test command that CI runs: the reference model's tests, the bench and
-mutants through sign-off, the flow through placement, equivalence of the placed netlist with the
-RTL, the early sign-off and the floorplan check. `make signoff` rebuilds the block to GDS, runs
-the whole sign-off with its figures recorded in runs/signoff.csv, then `make checks`, the
-project's own checks of what the sign-off command does not measure, and writes the flow's
-timing against the sign-off's (`make timing-table`) and the pictures (`make pictures`):
+the GDS of release 1.0. `make eco1` applies the patch of release 1.1 to a copy of the RTL and
+bench, synthesizes it, runs the change stage on the routed database of release 1.0, writes the
+GDS and proves the changed netlist against the patched RTL, all in build/eco1.
+
+`make ci` is the test command that CI runs: the reference model's tests, the lock, design,
+bench, coverage and mutant checks of the sign-off on the patched RTL and bench of release 1.1,
+the flow of release 1.0 through placement, equivalence of the placed netlist with the RTL, the
+early sign-off and the floorplan check. Since rtl/ and tb/ of release 1.0 no longer change and
+the patched copy differs from them only by the clear, CI no longer runs the design, bench,
+coverage and mutant checks on release 1.0's own RTL and bench. Those checks remain in `make
+signoff-ci` and in the whole sign-off of release 1.0 (`make signoff-1.0`).
+
+`make signoff` runs `make signoff-1.0` and then `make signoff-1.1`. The first rebuilds release
+1.0 to GDS and runs the whole sign-off of signoff/queue_manager.toml, the second makes the
+change and runs the sign-off of signoff/queue_manager_eco1.toml. Each records its figures in
+runs/signoff.csv and then runs the project's own checks of what the sign-off command does not
+measure (`make checks`, and for release 1.1 the same checks on build/eco1), and draws its
+pictures. Release 1.0 also writes the flow's timing against the sign-off's (`make
+timing-table`):
 
 | target | check |
 |---|---|
@@ -154,17 +254,18 @@ timing against the sign-off's (`make timing-table`) and the pictures (`make pict
 | `make loop-slack` | setup (SS) and hold (FF) through each of the eight next-pointer macros on the sign-off's parasitics; a macro with no path fails |
 | `make scan-shift` | traces the 16 chains of the routed netlist and shifts a random pattern through all of them in simulation |
 | `make four-state` | runs the RTL and both netlists from an all-X start through both resets and holds every valid and ready known afterwards |
-| `make views` | writes the hand-off views into build/handoff and checks them: each timing model against the sign-off's port paths, read back at a generated top, and the LEF abstract against the routed database |
+| `make views` | writes the hand-off views into build/handoff and checks them: each timing model against the sign-off's port paths, read back at a generated top, the LEF abstract against the routed database, and the GDS's fixed dates |
 | `make clocks` | insertion delay of both clocks at SS, TT and FF, their skew at the crossing registers and the spread at the port registers |
 
 Each was seen to fail on a doctored input (a swapped chain link, a cut reset, a widened core, a
 cut SPEF, a macro timing arc disabled, a moved pin, a loosened model, a clock that reaches no
-register, a missing file). `make model` runs the protocol models, outside CI.
+register, a GDS with the time of writing, a missing file). `make model` runs the protocol models, outside CI.
 
-`make handoff RUN=NAME` builds and checks the views after a sign-off and adds a manifest with
-each file's SHA-256, the commit and the run; the integration notes (doc/integration.rst, Views)
-list the files, which are not kept in the repository. `make release RUN=NAME` runs the sign-off
-with its release bars, comparing the figures with runs/signoff.csv instead of recording them,
+`make handoff RUN=NAME` builds and checks the views of release 1.1 after a sign-off and adds a
+manifest with each file's SHA-256, the release, the commit and the run; `make handoff-1.0
+RUN=NAME` does the same for release 1.0. The integration notes (doc/integration.rst, Views) list
+the files, which are not kept in the repository. `make release RUN=NAME` runs both sign-offs
+with their release bars, comparing the figures with runs/signoff.csv instead of recording them,
 and then `make handoff`.
 
 The sign-off command `signoff` is needed for `make ci` and `make signoff`, beside the
