@@ -168,6 +168,9 @@ expression's own text and the patch changed none of theirs. What stays open for 
   an initialisation), because the sign-off takes at most 12 bench runs and the clear needed a
   run of its own (`test=clear`).
 - The two new flops are not on the scan chains.
+- The hand-off's SPEF files carry the date of their extraction, so their SHA-256 differs
+  between rebuilds of one release (r13 against r14: the date line and nothing else). The GDS
+  has fixed dates and rebuilds to the same file.
 - The bench's back-to-back CLEAR writes reach their clear edges 8 `clk` cycles apart, as its
   register master issues them, not at the shortest spacing of three `axi_clk` cycles (6 `clk`
   cycles) that the interface allows.
