@@ -16,7 +16,7 @@ LINT = $(SYNTH) lint --top queue_manager --rules chip --gate ICGx1_ASAP7_75t_L $
 # synthesis
 SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/queue_manager.v
-SYNTH_SDC = constraints/func.sdc
+SYNTH_SDC = $(CONSTRAINTS)/func.sdc
 SYNTH_STAGES = $(SYNTH_DIR)/stages
 SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
 SYNTH_SETTINGS = BYPASS_DEPTH=$(BYPASS_DEPTH)
