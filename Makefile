@@ -5,10 +5,16 @@ BUILD ?= build
 THREADS ?= 8
 BYPASS_DEPTH ?= 32
 
+# constraints by mode and layout settings of the grade that the build folder holds;
+# release 1.0's unless a grade names its own
+CONSTRAINTS ?= constraints
+LAYOUT_SETTINGS ?= flow/grades/900mhz.tcl
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
 include eco/eco1.mk
+include flow/grades/1100mhz.mk
 
 .PHONY: all lint bench model reference signoff-ci signoff-early signoff ci clean
 
@@ -31,15 +37,17 @@ signoff-early: $(BUILD)/place/queue_manager.def
 
 # Release 1.0 rebuilt to GDS, every check of the sign-off command in both modes with its figures
 # recorded in runs/, then the project's own checks, which read the sign-off's parasitics; then
-# the same for release 1.1, the change on 1.0's routed database. A release takes
-# SIGNOFF_FLAGS=--release, which compares the figures with runs/ instead.
+# the same for release 1.1, the change on 1.0's routed database, and for release 2.0, the
+# 1.1 GHz grade. A release takes SIGNOFF_FLAGS=--release, which compares the figures with runs/
+# instead.
 SIGNOFF_FLAGS ?= --record
 
-.PHONY: signoff signoff-1.0 signoff-1.1
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-2.0
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
 	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
+	$(MAKE) --no-print-directory signoff-2.0 || status=1; \
 	exit $$status
 
 signoff-1.0: final
@@ -57,9 +65,16 @@ signoff-1.1: eco1
 	$(MAKE) --no-print-directory eco1-pictures || status=1; \
 	exit $$status
 
-# a release: the sign-off's release bars for both, every own check, and the hand-off views of
-# release 1.1 with their manifest, which names the run
-.PHONY: release handoff handoff-1.0
+signoff-2.0:
+	@status=0; \
+	$(MAKE) --no-print-directory 1100mhz-signoff || status=1; \
+	$(MAKE) --no-print-directory 1100mhz-checks || status=1; \
+	$(MAKE) --no-print-directory 1100mhz-pictures || status=1; \
+	exit $$status
+
+# a release: the sign-off's release bars for all three, every own check, and the hand-off views
+# of releases 1.1 and 2.0 with their manifests, which name the run
+.PHONY: release handoff handoff-1.0 handoff-1.1 handoff-2.0
 release:
 	$(if $(RUN),,$(error name the run, as in RUN=r13))
 	@status=0; \
@@ -67,7 +82,15 @@ release:
 	$(MAKE) --no-print-directory handoff RUN=$(RUN) || status=1; \
 	exit $$status
 
-handoff: eco1-handoff
+handoff:
+	@status=0; \
+	$(MAKE) --no-print-directory handoff-1.1 RUN=$(RUN) || status=1; \
+	$(MAKE) --no-print-directory handoff-2.0 RUN=$(RUN) || status=1; \
+	exit $$status
+
+handoff-1.1: eco1-handoff
+
+handoff-2.0: 1100mhz-handoff
 
 handoff-1.0:
 	$(MAKE) --no-print-directory block-handoff RELEASE=1.0
@@ -104,7 +127,7 @@ KIT_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
 FLOORPLAN_DEF ?= $(BUILD)/floorplan/queue_manager.def
 
 targets: $(BUILD)/final/queue_manager.def
-	python3 scripts/check_targets.py --build $(BUILD) --floorplan $(FLOORPLAN_DEF)
+	python3 scripts/check_targets.py --build $(BUILD) --floorplan $(FLOORPLAN_DEF) $(if $(LATENCY_LOG),--latency-log '$(LATENCY_LOG)')
 
 scan-shift:
 	python3 scripts/scan_shift.py --netlist $(BUILD)/final/queue_manager.v --cells $(KIT_CELL_MODELS) \

@@ -78,7 +78,7 @@ eco1-signoff-ci: $(ECO1_SRC)/design.json
 $(ECO1)/pictures/change_block.png $(ECO1)/pictures/change_detail.png &: $(ECO1)/final/queue_manager.def \
   flow/setup.tcl eco/picture.tcl
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen BUILD=$(ECO1) PICTURE_DIR=$(@D) PICTURE_MARKS=$(ECO1)/change/change.txt \
+	QT_QPA_PLATFORM=offscreen BUILD=$(ECO1) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) PICTURE_DIR=$(@D) PICTURE_MARKS=$(ECO1)/change/change.txt \
 	  openroad -gui -exit -no_splash -threads $(THREADS) eco/picture.tcl > $(@D)/picture.log 2>&1 \
 	  || { tail -20 $(@D)/picture.log; rm -f $(@D)/change_*.png; exit 1; }
 

@@ -7,6 +7,7 @@ proc read_clocked_timing {} {
   read_timing_setup
   set_propagated_clock [all_clocks]
   set_wire_rc -clock -layer M5
+  hold_crossing_window
 }
 
 # slack of the dequeue loop through each next-pointer macro: into its address and enables

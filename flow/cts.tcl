@@ -147,6 +147,28 @@ while {abs($gap) > 10.0 && $count < 12} {
     break
   }
 }
+# a grade may size the last buffer from a list, to the cell that brings the arrivals closest
+if {[info exists ::balance_trim_cells] && $count > 0} {
+  set best_cell [[$buffer getMaster] getName]
+  set best_gap $gap
+  foreach cell $::balance_trim_cells {
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
+    detailed_placement
+    estimate_parasitics -placement
+    read_clocked_timing
+    set trial [arrival_gap]
+    puts [format "clock balance: last buffer %s leaves %.1f ps" $cell $trial]
+    if {abs($trial) < abs($best_gap)} {
+      set best_cell $cell
+      set best_gap $trial
+    }
+  }
+  $buffer swapMaster [[ord::get_db] findMaster $best_cell]
+  detailed_placement
+  estimate_parasitics -placement
+  read_clocked_timing
+  set gap [arrival_gap]
+}
 puts [format "clock arrival after %d buffers on %s: clk %.1f ps, axi_clk %.1f ps" $count $early \
   [mean_clock_arrival clk slow] [mean_clock_arrival axi_clk slow]]
 if {abs($gap) > 10.0} {

@@ -1,7 +1,7 @@
 FLOW_STAGES = floorplan pins pdn scan place
-FLOW_SDC ?= constraints/func.sdc
-FLOW_ENV = BUILD=$(BUILD) NETLIST=$(SYNTH_NETLIST) SDC=$(FLOW_SDC)
-FLOW_COMMON = flow/setup.tcl $(FLOW_SDC)
+FLOW_SDC ?= $(CONSTRAINTS)/func.sdc
+FLOW_ENV = BUILD=$(BUILD) NETLIST=$(SYNTH_NETLIST) SDC=$(FLOW_SDC) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)
+FLOW_COMMON = flow/setup.tcl $(FLOW_SDC) $(LAYOUT_SETTINGS)
 
 floorplan_inputs = $(SYNTH_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl
 pins_inputs = $(BUILD)/floorplan/queue_manager.odb $(FLOW_COMMON) flow/pins.tcl
@@ -97,17 +97,22 @@ loop-slack: $(BUILD)/final/queue_manager.def
 	@mkdir -p $(LOOP_SLACK_DIR)
 	@rm -f $(LOOP_SLACK_DIR)/loop_slack_*.rpt
 	@status=0; for corner in SS FF; do \
-	  BUILD=$(BUILD) SDC=$(FLOW_SDC) LOOP_CORNER=$$corner $(PNR) flow/loop_slack.tcl \
+	  BUILD=$(BUILD) SDC=$(FLOW_SDC) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) LOOP_CORNER=$$corner $(PNR) flow/loop_slack.tcl \
 	    > $(LOOP_SLACK_DIR)/$$corner.log 2>&1 || { tail -12 $(LOOP_SLACK_DIR)/$$corner.log; status=1; }; \
 	  if [ -f $(LOOP_SLACK_DIR)/loop_slack_$$corner.rpt ]; then cat $(LOOP_SLACK_DIR)/loop_slack_$$corner.rpt; fi; \
 	done; exit $$status
 
 $(BUILD)/final/queue_manager.odb: $(BUILD)/final/queue_manager.gds
 
-# parasitics of the routed block by the open extractor, which gives the sign-off's own
+# parasitics of the routed block by the open extractor, which gives the sign-off's own. The
+# file carries the GDS's fixed time in place of its time of writing, so that a rebuild gives
+# the same file.
+SPEF_TIME := $(shell date -u -d $(GDS_TIME) '+%H:%M:%S %A %B %d, %Y')
+
 $(BUILD)/final/queue_manager.spef: $(BUILD)/final/queue_manager.def flow/extract.tcl
 	EXTRACT_DEF=$< EXTRACT_SPEF=$@ openroad -exit -no_splash flow/extract.tcl > $(BUILD)/final/extract.log 2>&1 \
 	  || { tail -20 $(BUILD)/final/extract.log; rm -f $@; exit 1; }
+	sed -i '0,/^\*DATE /s/^\*DATE .*/*DATE "$(SPEF_TIME)"/' $@
 
 # the flow's last timing: each mode at the slow and the fast corner, in sessions of one corner,
 # on the extracted parasitics
@@ -117,7 +122,7 @@ TIMING_TABLES = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS
 
 $(BUILD)/timing/%.tsv: $(BUILD)/final/queue_manager.spef $(BUILD)/final/queue_manager.odb flow/timing.tcl flow/setup.tcl
 	@mkdir -p $(@D)
-	BUILD=$(BUILD) SDC=constraints/$(notdir $(*D)).sdc MODE=$(notdir $(*D)) CORNER=$(*F) SPEF=$< \
+	BUILD=$(BUILD) SDC=$(CONSTRAINTS)/$(notdir $(*D)).sdc LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) MODE=$(notdir $(*D)) CORNER=$(*F) SPEF=$< \
 	  $(PNR) flow/timing.tcl > $(BUILD)/timing/$*.log 2>&1 || { tail -20 $(BUILD)/timing/$*.log; rm -f $@; exit 1; }
 
 .PHONY: timing
@@ -133,7 +138,7 @@ clocks: $(BUILD)/final/queue_manager.def
 	@mkdir -p $(CLOCKS_DIR)
 	@rm -f $(CLOCKS_DIR)/clocks_*.rpt $(CLOCKS_DIR)/clocks_*.tsv $(CLOCKS_DIR)/summary.txt
 	@status=0; for corner in $(CLOCK_CORNERS); do \
-	  BUILD=$(BUILD) SDC=constraints/func.sdc CORNER=$$corner OUT=$(CLOCKS_DIR) $(if $(CLOCKS_SPEF),SPEF=$(CLOCKS_SPEF)) \
+	  BUILD=$(BUILD) SDC=$(CONSTRAINTS)/func.sdc LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) CORNER=$$corner OUT=$(CLOCKS_DIR) $(if $(CLOCKS_SPEF),SPEF=$(CLOCKS_SPEF)) \
 	    $(PNR) flow/clocks.tcl > $(CLOCKS_DIR)/$$corner.log 2>&1 || { tail -12 $(CLOCKS_DIR)/$$corner.log; status=1; }; \
 	done; \
 	if [ -f $(CLOCKS_DIR)/summary.txt ]; then cat $(CLOCKS_DIR)/summary.txt; fi; exit $$status
@@ -146,12 +151,12 @@ $(BUILD)/groute/queue_manager.odb: $(BUILD)/route/queue_manager.odb
 
 $(PICTURES)/gcell_usage.txt: $(BUILD)/groute/queue_manager.odb flow/setup.tcl flow/congestion.tcl
 	@mkdir -p $(@D)
-	BUILD=$(BUILD) PICTURE_DIR=$(PICTURES) $(PNR) flow/congestion.tcl > $(PICTURES)/congestion.log 2>&1 \
+	BUILD=$(BUILD) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) PICTURE_DIR=$(PICTURES) $(PNR) flow/congestion.tcl > $(PICTURES)/congestion.log 2>&1 \
 	  || { tail -20 $(PICTURES)/congestion.log; rm -f $@; exit 1; }
 
 $(PICTURES)/floorplan.png $(PICTURES)/congestion.png &: $(BUILD)/final/queue_manager.def \
   $(PICTURES)/gcell_usage.txt flow/setup.tcl flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen BUILD=$(BUILD) PICTURE_DIR=$(PICTURES) \
+	QT_QPA_PLATFORM=offscreen BUILD=$(BUILD) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) PICTURE_DIR=$(PICTURES) \
 	  openroad -gui -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(PICTURES)/picture.log 2>&1 \
 	  || { tail -20 $(PICTURES)/picture.log; rm -f $(PICTURES)/floorplan.png $(PICTURES)/congestion.png; exit 1; }
 

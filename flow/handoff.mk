@@ -13,18 +13,18 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF)/,queue_manager.gds queue_manager.lef queu
   $(foreach corner,$(VIEW_CORNERS),queue_manager_$(corner).spef) \
   queue_manager_func.sdc queue_manager_shift.sdc loop_slack_SS.rpt loop_slack_FF.rpt)
 HANDOFF_TABLES = $(foreach model,$(VIEW_MODELS),$(addprefix $(VIEWS)/$(model)/,block.tsv signoff.tsv model.tsv))
-VIEW_SESSION = BUILD=$(BUILD) HANDOFF=$(HANDOFF)
+VIEW_SESSION = BUILD=$(BUILD) HANDOFF=$(HANDOFF) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)
 
 # Each model is written in a session of its own corner and read back at a one-instance top,
 # where its ports are timed in the sign-off's setting of its mode and corner; the block is timed
 # there too, on the views' parasitics and on the sign-off's.
 define view_model
 $(call content_stamp,$(VIEWS)/$(1)_$(2),$(BUILD)/final/queue_manager.odb $(VIEW_SPEF) flow/setup.tcl \
-  flow/views.tcl flow/abstract.tcl constraints/$(1).sdc $(SIGNOFF_DIR)/timing/$(1)/$(2)/effective.sdc \
+  flow/views.tcl flow/abstract.tcl $(CONSTRAINTS)/$(1).sdc $(SIGNOFF_DIR)/timing/$(1)/$(2)/effective.sdc \
   $(SIGNOFF_DIR)/timing/$(1)/$(2)/sta.tsv)
 
 $(HANDOFF)/queue_manager_$(1)_$(2).lib: $(VIEWS)/$(1)_$(2)/inputs.sha256
-	$(VIEW_SESSION) MODE=$(1) CORNER=$(2) SDC=constraints/$(1).sdc SPEF=$(VIEW_SPEF) SIGNOFF=$(SIGNOFF_DIR) \
+	$(VIEW_SESSION) MODE=$(1) CORNER=$(2) SDC=$(CONSTRAINTS)/$(1).sdc SPEF=$(VIEW_SPEF) SIGNOFF=$(SIGNOFF_DIR) \
 	  $(PNR) flow/abstract.tcl > $(VIEWS)/$(1)_$(2)/abstract.log 2>&1 \
 	  || { tail -20 $(VIEWS)/$(1)_$(2)/abstract.log; rm -f $$@; exit 1; }
 
@@ -73,7 +73,7 @@ $(HANDOFF)/loop_slack_%.rpt: $(LOOP_SLACK_DIR)/loop_slack_%.rpt
 views: $(HANDOFF_VIEWS) $(HANDOFF_TABLES)
 	rm -f $(HANDOFF)/manifest.txt
 	python3 scripts/handoff.py check --handoff $(HANDOFF) --signoff $(SIGNOFF_DIR) --build $(BUILD) \
-	  --views $(VIEWS) --spef $(VIEW_SPEF) --gds-time $(GDS_TIME)
+	  --views $(VIEWS) --spef $(VIEW_SPEF) --gds-time $(GDS_TIME) $(if $(SAME_ABSTRACT),--same-abstract $(SAME_ABSTRACT))
 
 block-handoff: views
 	python3 scripts/handoff.py manifest --handoff $(HANDOFF) --signoff $(SIGNOFF_DIR) --run '$(RUN)' --release $(RELEASE)

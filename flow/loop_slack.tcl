@@ -70,7 +70,9 @@ if {[llength $bare] > 0} {
 # per macro: D2 from the head records, and from the dequeued count and its enqueued-count copy
 # that decide emptiness, into its address and enables; D3 from its read data onwards; or the
 # hold into its inputs at the fast corner. A record's wrapper registers count as the record,
-# since they merge a same-cycle write into its read data.
+# since they merge a same-cycle write into its read data. D2 from any start point covers what
+# the pipeline forwards into the address and enables, such as the turn of a queue that D3 has
+# just found non-empty.
 proc record_registers {pattern} {
   get_cells [lsearch -all -inline -glob [lmap cell [all_registers -cells] {get_full_name $cell}] $pattern]
 }
@@ -81,7 +83,7 @@ set rams [lsort [lmap cell [get_cells -filter "ref_name == fakeram7_2048x39" *] 
 if {[llength $rams] != 8 || [llength $head_records] != 4} {
   error "found [llength $rams] next-pointer macros and [llength $head_records] head records, not 8 and 4"
 }
-set stages [expr {$side eq "max" ? {d2_head d2_count d3} : {hold}}]
+set stages [expr {$side eq "max" ? {d2_head d2_count d2_any d3} : {hold}}]
 set report [open $out/loop_slack_$corner.rpt w]
 set paths_report $out/loop_slack_${corner}_paths.rpt
 file delete $paths_report
@@ -95,6 +97,7 @@ foreach ram $rams {
   set selections [dict create \
     d2_head [list -path_delay max -from $heads -to $controls] \
     d2_count [list -path_delay max -from $counts -to $controls] \
+    d2_any [list -path_delay max -to $controls] \
     d3 [list -path_delay max -from [get_cells $ram]] \
     hold [list -path_delay min -to $inputs]]
   set figures {}

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 read_stage scan
+hold_crossing_window
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -37,7 +37,7 @@ if {$overflow > 0} {
 if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
   global_route -start_incremental
   repair_timing -setup -setup_margin 5
-  repair_timing -hold -hold_margin 10
+  repair_timing -hold -hold_margin 10 {*}$route_hold_options
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/route/congestion_repair.rpt
   estimate_parasitics -global_routing

@@ -64,6 +64,29 @@ proc read_timing_setup {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 }
 
+# a grade may hold the paths between the two clocks to the window in which the top may place
+# axi_clk's edge against clk's: each side of the window is added to the constraints'
+# uncertainty on the pairs of clocks that it shortens, for repair to meet
+proc hold_crossing_window {} {
+  if {![info exists ::crossing_window]} {
+    return
+  }
+  set lead [dict get $::crossing_window lead]
+  set lag [dict get $::crossing_window lag]
+  set setup [dict get $::crossing_window setup]
+  set hold [dict get $::crossing_window hold]
+  set_clock_uncertainty -setup [expr {$setup + $lag}] -from [get_clocks axi_clk] -to [get_clocks clk]
+  set_clock_uncertainty -hold [expr {$hold + $lag}] -from [get_clocks clk] -to [get_clocks axi_clk]
+  set_clock_uncertainty -setup [expr {$setup + $lead}] -from [get_clocks clk] -to [get_clocks axi_clk]
+  set_clock_uncertainty -hold [expr {$hold + $lead}] -from [get_clocks axi_clk] -to [get_clocks clk]
+
+  # scan_en, free in the flow and timed against clk, is constant in every sign-off mode, and in
+  # shift axi_clk is clk; held to the window into the register unit, its hold fought the setup
+  # of the same pins in the first trial (184 endpoints missed)
+  set_false_path -hold -from [get_ports scan_en] -to [get_clocks axi_clk]
+  puts "crossings held to axi_clk leading clk by $lead ps and lagging by $lag ps"
+}
+
 proc check_macros {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -109,3 +132,6 @@ proc save_stage {stage} {
   file mkdir $::build/$stage
   write_db $::build/$stage/$::design.odb
 }
+
+# the grade's layout settings, by stage
+source $::env(LAYOUT_SETTINGS)

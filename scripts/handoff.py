@@ -253,6 +253,22 @@ def check_abstract(args, faults):
     return signals
 
 
+def check_same_abstract(args, faults):
+    """Outline, pins and obstructions as in the abstract of the release whose place this one takes."""
+    ours = read_lef(os.path.join(args.handoff, f"{DESIGN}.lef"))
+    theirs = read_lef(args.same_abstract)
+    if ours[0] != theirs[0]:
+        faults.append(f"abstract: {ours[0][0]} x {ours[0][1]} um, {args.same_abstract} has {theirs[0][0]} x {theirs[0][1]} um")
+    differing = sorted(name for name in set(ours[1]) | set(theirs[1]) if ours[1].get(name) != theirs[1].get(name))
+    if differing:
+        faults.append(f"abstract: {len(differing)} pins differ from {args.same_abstract}, such as {differing[:3]}")
+    if ours[2] != theirs[2]:
+        faults.append(f"abstract: obstructions differ from {args.same_abstract}")
+    order = os.path.join(os.path.dirname(args.same_abstract), "pin_order.txt")
+    if read_text(os.path.join(args.handoff, "pin_order.txt")) != read_text(order):
+        faults.append(f"pin order differs from {order}")
+
+
 def netlist_ports(path):
     """Bit-level ports of the design's module in a Verilog netlist."""
     text = read_text(path)
@@ -347,12 +363,16 @@ def check_gds_dates(args, faults):
 
 def check_parasitics(args, faults):
     digest = sha256(args.spef)
+    fixed = datetime.datetime.strptime(args.gds_time, "%Y-%m-%dT%H:%M:%SZ").strftime("%H:%M:%S %A %B %d, %Y")
     for corner in CORNERS:
         path = os.path.join(args.handoff, f"{DESIGN}_{corner}.spef")
         with open(path) as file:
             head = file.read(2000)
         if not re.search(rf'^\*DESIGN "{DESIGN}"', head, re.M):
             faults.append(f"{path}: not the parasitics of {DESIGN}")
+        date = re.search(r'^\*DATE "(.*)"', head, re.M)
+        if date is None or date.group(1) != fixed:
+            faults.append(f"{path}: dated {date.group(1) if date else 'nowhere'}, not the fixed time {fixed}")
         if sha256(path) != digest:
             faults.append(f"{path}: not the extraction that the models were written from")
 
@@ -524,7 +544,8 @@ def check(args):
         faults.append(f"abstract: {fault}")
     for step in (lambda: check_netlist_and_layout(args, signals, faults), lambda: check_gds_dates(args, faults),
                  lambda: check_parasitics(args, faults),
-                 lambda: check_constraints(args, faults), lambda: check_loop_slack(args, faults)):
+                 lambda: check_constraints(args, faults), lambda: check_loop_slack(args, faults)) + \
+            ((lambda: check_same_abstract(args, faults),) if args.same_abstract else ()):
         try:
             step()
         except Fault as fault:
@@ -580,6 +601,7 @@ def main():
     checking.add_argument("--views", required=True, help="folder of the sessions that wrote the views")
     checking.add_argument("--spef", required=True, help="parasitics that the models were written from")
     checking.add_argument("--gds-time", required=True, help="the time that the GDS carries, as 2026-12-21T03:47:53Z")
+    checking.add_argument("--same-abstract", help="abstract of a release whose place at the top this one takes")
     listing.add_argument("--run", default="", help="name of the run")
     listing.add_argument("--release", required=True, help="release that the views belong to")
     args = parser.parse_args()
