@@ -109,7 +109,10 @@ echo "$(1): $$passed passed, $$(echo $$failed | wc -w) failed"; \
 test -z "$$failed"
 endef
 
-CI_STEPS = tools reference eco1-signoff-ci place equiv-place signoff-early check_floorplan
+# release 1.1's bench in its place, release 1.0's layout through placement, and the grade's bench
+# at 0.909 ns with its layout through placement
+CI_STEPS = tools reference eco1-signoff-ci place equiv-place signoff-early check_floorplan \
+  1100mhz-signoff-ci 1100mhz-place
 
 ci:
 	$(call run_steps,ci,$(CI_STEPS))

@@ -48,7 +48,7 @@ modes = ["func"]
 reason = "both resets are asserted asynchronously and released through a synchronizer in their own domain"
 
 [power]
-workload = "test=workload +period_ns=0.909"
+workload = "test=workload,period_ns=0.909"
 
 # the bumps of the integration notes (Power and bumps), in die coordinates: the core's corner
 # lies at 2.16 um, and each bump sits on the centre of the nearest M9 strap of its rail, at
