@@ -14,6 +14,21 @@ queue_manager,setup_slack_ns,0.124046
 queue_manager,synth_cells,48449
 queue_manager,timed_endpoints,44026
 queue_manager,wire_length_um,594665
+queue_manager_1100mhz,bench_dequeue_mcells_per_s,1098.9
+queue_manager_1100mhz,bench_enqueue_mcells_per_s,1098.9
+queue_manager_1100mhz,cell_area_um2,8387.96
+queue_manager_1100mhz,core_area_um2,66395.2
+queue_manager_1100mhz,die_area_um2,68673
+queue_manager_1100mhz,excepted_endpoints,16
+queue_manager_1100mhz,exceptions,6
+queue_manager_1100mhz,hold_slack_ns,0.011743
+queue_manager_1100mhz,max_delays_ns,0.909
+queue_manager_1100mhz,period_ns,0.909
+queue_manager_1100mhz,power_mw,129.761
+queue_manager_1100mhz,setup_slack_ns,0.045139
+queue_manager_1100mhz,synth_cells,48757
+queue_manager_1100mhz,timed_endpoints,44034
+queue_manager_1100mhz,wire_length_um,618441
 queue_manager_eco1,bench_dequeue_mcells_per_s,899.3
 queue_manager_eco1,bench_enqueue_mcells_per_s,899.3
 queue_manager_eco1,cell_area_um2,8343.46
