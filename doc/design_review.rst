@@ -325,3 +325,84 @@ r14).
        ``ECC_UNCORRECTABLE`` is not 0, and reads 0 otherwise."
      - ``test=clear``: a one-bit error on a descriptor of queue 0 written to cell 0x0000 gives
        ``ECC_LAST`` = 0 with ``ECC_CORRECTED`` = 1, and a CLEAR gives 0 in both
+
+Review of the 1.1 GHz grade
+---------------------------
+
+Before layout, the plan was reviewed for the 1.1 GHz grade (``clk`` 0.909 ns, ``axi_clk``
+1.818 ns) with the same function, ports and outline. Static timing was run on the routed block of
+release 1.0 with its extracted parasitics and a copy of the functional constraints with the
+grade's period and port delays, one corner per session: setup at SS and hold at FF. An SLVT
+what-if swapped cells in memory, and static IR drop was solved at the grade's power with the bumps
+of the integration notes. Figures that include a macro rest on typical-only SRAM views and are
+estimates. That block has 295 failing endpoints at SS, worst -78.0 ps, and no hold failure at FF.
+
+Several cases were found sound. The worst port paths keep 29.8 ps (``enq_addr_ready``), 33.9 ps
+(``deq_desc_ready``), 50.6 ps (``free_cell``) and 500.3 ps (AXI) of setup slack, with 11.6 ps of
+hold at FF. Hold does not depend on the period, and every next-pointer macro input keeps 21.1 ps
+or more at a ``clk`` insertion of 176.3 ps at FF, so a new clock tree only has to keep the present
+skew. With the cells scaled to 1.1 GHz and the macros at the grade's figures (4.89 mW per
+2048x39, and the Liberty's 6.05 mW per 128x64, above the 2.44 mW given), the block draws about
+129.5 mW at TT, and the static drop is 2.00% on VDD and 2.56% on VSS, at the same places as in
+release 1.0. Raising SLVT to 32% adds about 0.12 mW of leakage at TT. The failing paths hold 2,902
+cells, and SLVT on 1,545 of them takes the block from -78.0 to -19.7 ps at 10.4% SLVT, which
+passes the crossing, D3, the write data and the counters, but not rows 34 and 35. At one cell a
+cycle the grade moves about 1,099 M cells/s each way against 1,045, with the latency in cycles
+unchanged.
+
+The RTL of release 1.1 is the grade's, so each row is closed in the implementation, and the RTL
+change that would close it otherwise is given for the case that the implementation cannot. The
+last column names the grade's sign-off run r17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 33 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 33
+     - The admission reserve leaves ``u_regs.admit_reserve`` on ``axi_clk`` and passes an
+       11-stage ripple adder for R + 1 before ``u_enqueue.e2_reserve_q`` on ``clk``. The path gets
+       one ``clk`` period and fails by 78.0 ps at SS. ``axi_clk`` must then lead ``clk`` by at
+       least 78.0 ps, but the hold of the other crossings at FF allows a lead of 40.1 ps at most,
+       so the window is empty, where release 1.1 allows 40 ps of lead and 78 ps of lag.
+     - serious
+     - Synthesis against 0.909 ns, and repair of every crossing to a window of 42 ps lead and
+       80 ps lag (Plan, 1.1 GHz grade). Otherwise: the register unit computes R + 1 and every
+       other value derived from a setting into ``axi_clk`` registers.
+     - clocks: ``axi_clk`` may lead by 63.8 ps and lag by 96.5 ps, the worst ``axi_clk`` to
+       ``clk`` setup at SS is +109.7 ps; slack
+   * - 34
+     - D2 subtracts the dequeued count from the enqueued-count copy into
+       ``u_dequeue.d3_occupancy_q``. The path starts at the count macro's clock pin and fails by
+       19.7 ps at SS after every LVT and RVT cell on the failing paths has been swapped to SLVT,
+       so the Vt budget cannot close it.
+     - serious
+     - Synthesis against 0.909 ns. Otherwise: D2 registers the two counts with their forwarding,
+       and D3 subtracts them and compares the result with both watermarks.
+     - slack: ``d3_occupancy_q`` +62.1 ps at SS; ``test=marking`` at 0.909 ns
+   * - 35
+     - In D2 the head record's read data reaches the posted-write buffers twice. The turn picks
+       the read flag, which stops the buffer's drain and so sets its count, and from head macro 2
+       to ``gen_bank[2].gen_half[1]`` ``count[4]`` this fails by 49.4 ps at SS. Head j passes the
+       pick by the turn before the match compare, and from head macro 0 to bank 3 half 1
+       ``match[5]`` it fails by 34.5 ps, and still by 2.4 ps with SLVT on every cell of the
+       failing paths.
+     - serious
+     - Synthesis against 0.909 ns. Otherwise: bank j compares its own field j of the record with
+       its buffer, the read flag gates only the registered match, and the buffer takes its drain
+       and count from the registered grant a cycle later.
+     - slack: the ``match`` and ``count`` registers +67.0 ps at SS; ``test=directed`` at
+       0.909 ns
+   * - 36
+     - The loop check selects D2 only from the head and count records. At 0.909 ns the forwarded
+       turn from ``u_dequeue.d3_nonempty_q`` reaches ``ce_in`` with -33.6 ps at bank 1 half 1
+       and fails at seven of the eight macros, while the check reports at least 7.6 ps at every
+       macro.
+     - minor
+     - The loop check also times every path into each macro's address and enables (``d2_any``).
+     - loop-slack: fails on release 1.0's layout at 0.909 ns (-34.1 ps at bank 1 half 1),
+       passes on the grade (+74.1 ps at worst)

@@ -43,6 +43,77 @@ between 40 ps before and 78 ps after the rising edge of ``clk`` (``make clocks``
 lag 78.6 ps, against 40.1 and 79.9 in release 1.0). The edge detector's input was given hold so
 that the lead side is not narrowed.
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1.1 GHz grade of release 1.1: the same RTL, function and ``ID`` (0x514D0002),
+implemented again from synthesis at ``clk`` 0.909 ns for the same place at the top. The outline,
+the pins and their order are release 1.1's, and the views check holds the abstract and
+``pin_order.txt`` of release 2.0 equal to release 1.1's. The top keeps its floorplan and its pin
+connections. Everything inside the outline is new, the macro places apart, so the GDS, netlist,
+parasitics, timing models and constraints of release 2.0 must be taken together. Figures in this
+section come from run r17.
+
+What the top must change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - release 1.1
+     - release 2.0
+   * - ``clk`` at SS
+     - 1.111 ns (900 MHz)
+     - 0.909 ns (1.1 GHz)
+   * - ``axi_clk``, ``clk`` divided by two
+     - 2.222 ns
+     - 1.818 ns
+   * - outside delay of ``enq_*``, ``deq_*``, ``free_*``
+     - 445, 555, 500 ps
+     - 364, 454, 409 ps
+   * - outside delay of ``axi_*`` on ``axi_clk``
+     - 1,100 ps
+     - 900 ps
+   * - outside delay of ``scan_*`` in functional mode
+     - 556 ps
+     - 455 ps
+   * - bound on ``rst_n`` and ``axi_rst_n`` from the pin
+     - 1,111 ps
+     - 909 ps
+   * - mean insertion of ``clk`` at its registers, SS / TT / FF
+     - 284.4 / 215.7 / 176.4 ps
+     - 301.0 / 223.7 / 179.6 ps
+   * - mean insertion of ``axi_clk`` at its registers, SS / TT / FF
+     - 292.3 / 216.1 / 170.9 ps
+     - 303.7 / 225.5 / 179.9 ps
+   * - edge of ``axi_clk`` at its pin, against ``clk``
+     - 40 ps before to 78 ps after
+     - 63 ps before to 96 ps after
+   * - power on the throughput workload at TT
+     - 106.3 mW
+     - 129.8 mW
+   * - static drop at the bumps of this document
+     - 1.64% VDD, 2.10% VSS
+     - 2.01% VDD, 2.57% VSS
+   * - scan
+     - 9,962 flops on 16 chains, two non-scan flops
+     - all 9,964 flops on the 16 chains
+
+The window for ``axi_clk`` widens. The crossings were repaired to 42 ps of lead and 80 ps of lag
+(*Plan*, 1.1 GHz grade), and ``make clocks`` on the sign-off's parasitics gives a lead of up to
+63.8 ps and a lag of up to 96.5 ps at every corner (hold from ``axi_clk`` into the core at FF,
+and setup from it at SS). The worst crossing slacks at SS are 223.0 ps (``clk`` to ``axi_clk``)
+and 109.7 ps (``axi_clk`` to ``clk``). The top must hold the rising edge of ``axi_clk`` at its
+pin between 63 ps before and 96 ps after the rising edge of ``clk``, so a top balanced for
+release 1.1 also serves release 2.0.
+
+The grid of the top must deliver about 185 mA per rail at TT (129.8 mW at 0.7 V), 22% more than
+for release 1.1, of which the macros draw 105.8 mW. The drop inside the block stays under 3% with
+the bumps of Power and bumps. The two flops of the clear (``u_regs.clear_cmd`` and
+``u_control.clear_cmd_q``) are on the scan chains, whose lengths and order are new (longest 649
+flops, shortest 241), so ATPG patterns must be generated again for release 2.0.
+
 Pins
 ----
 
@@ -438,8 +509,9 @@ Views
 -----
 
 ``make handoff RUN=NAME`` writes the views below to ``build/eco1/handoff/`` from the changed
-database of release 1.1, and ``make handoff-1.0 RUN=NAME`` writes those of release 1.0 to
-``build/handoff/``. Either runs after ``make signoff``, whose outputs the checks read. Built views
+database of release 1.1 and to ``build/1100mhz/handoff/`` from the database of release 2.0
+(``make handoff-1.1`` and ``make handoff-2.0`` write one of them), and ``make handoff-1.0
+RUN=NAME`` writes those of release 1.0 to ``build/handoff/``. Either runs after ``make signoff``, whose outputs the checks read. Built views
 are not kept in the repository. The build stops on a view that is missing, empty or fails its check.
 
 .. list-table::
@@ -461,7 +533,7 @@ are not kept in the repository. The build stops on a view that is missing, empty
      - routed netlist with scan stitched, without taps and fillers
    * - ``queue_manager_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - parasitics of the routed layout; the kit has one set of RC rules, so the three files
-       are one extraction, equal to the sign-off's
+       are one extraction, equal to the sign-off's, dated with the GDS's fixed time
    * - ``queue_manager_func.sdc``, ``queue_manager_shift.sdc``
      - the block's constraints for the top, in ps, with ideal clocks and no drivers
    * - ``pin_order.txt``

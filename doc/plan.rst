@@ -702,3 +702,143 @@ Synthesis costs about 198 cells per bypass entry, so the allowed range of ``BYPA
 is built with ``BYPASS_DEPTH`` 32 and 12-entry write buffers of 45 bits (address, descriptor and
 flips). At run *r04* it has 47,989 cells after synthesis and 54,536 placed, about 4,500 above the
 estimate, most of it in the write buffers and the bypass FIFOs.
+
+1.1 GHz grade
+-------------
+
+The grade implements the function of release 1.1 again at 1.1 GHz, from synthesis to GDS, for
+the same place at the top. The RTL, the bench, the ports, the pins, their order and the outline
+are those of release 1.1. The period is 0.909 ns at SS, 0.63 V and 100 C, ``axi_clk`` is ``clk``
+divided by two (1.818 ns), and uncertainty and OCV are unchanged. The grade has its own
+constraints (constraints/1100mhz) and layout settings (flow/grades/1100mhz.tcl), and the stage
+scripts are those of release 1.0.
+
+Each port keeps the share of the period that it has at 900 MHz. The inside figure is what is
+left to the block after the outside delay and 30 ps of setup uncertainty.
+
+.. list-table:: Port budgets at 0.909 ns
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ports
+     - outside, ps
+     - inside, ps
+     - at 900 MHz, ps
+   * - ``enq_*`` (west)
+     - 364
+     - 515
+     - 445 / 636
+   * - ``deq_*`` (east)
+     - 454
+     - 425
+     - 555 / 526
+   * - ``free_*`` (south)
+     - 409
+     - 470
+     - 500 / 581
+   * - ``axi_*`` (north, ``axi_clk``)
+     - 900
+     - 888
+     - 1,100 / 1,092
+   * - ``scan_*`` in functional mode
+     - 455
+     - 424
+     - 556 / 525
+   * - ``rst_n``, ``axi_rst_n`` (bound from the pin)
+     - 909
+     -
+     - 1,111
+
+Every port meets a register near its pin, as at 900 MHz, so the inside share holds a port
+buffer, a wire of at most about 40 um and the register's setup. Release 1.0's layout timed at
+0.909 ns kept at least 29.8 ps on every port path.
+
+The dequeue loop keeps its four stages, so the period bounds D2 and D3 with the macro access
+inside them. The table sets the estimates of the timing budgets above against 0.909 ns, with the
+routed figures of release 1.0 timed at the grade's period beside them. The macro access is the
+typical view's 218 ps with the 10% derate.
+
+.. list-table:: Loop stages D2 and D3 at 0.909 ns, farthest cases
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - item
+     - estimate, ps
+     - release 1.0 routed, ps
+     - grade routed, ps
+   * - D2: macro clock to head read data
+     - 240
+     - 240
+     - 240
+   * - D2: head and turn pick, address mux and wire to the bank's pins
+     - 310
+     - 558
+     - 483
+   * - D2: macro setup and uncertainty, less clock reconvergence (estimate with OCV)
+     - 113
+     - 60
+     - 63
+   * - D2: slack against 909
+     - +246
+     - +7.6 (head), -33.6 (forwarded turn into ``ce_in``)
+     - +74.1 (worst of all paths into the controls)
+   * - D3: macro clock after the syndrome register's
+     - 0
+     - 48
+     - 41
+   * - D3: macro clock to read data
+     - 240
+     - 240
+     - 240
+   * - D3: syndrome
+     - 180
+     - 371
+     - 284
+   * - D3: hit mux, macro pick and wire
+     - 230
+     - 242
+     - 192
+   * - D3: setup and uncertainty, less clock reconvergence
+     - 95
+     - 41
+     - 39
+   * - D3: slack against 909
+     - +164
+     - -33.1
+     - +77.6
+
+The estimates leave room in both stages, but the routed block of release 1.0 spent it. Its
+syndrome was mapped for 1.111 ns as chains of full adders, the macros' clock reached them later
+than the syndrome registers, and the turn that D3 forwards into D2 runs through 19 levels of
+logic. The grade is therefore synthesized again against 0.909 ns, which maps these cones for
+the shorter period, rather than reusing release 1.0's netlist. D2 and D3 are held by the loop
+check on every path into each macro's address and enables, and from its read data.
+
+Synthesis maps to LVT, RVT and SLVT at the slow corner, and repair swaps flavours on paths that
+miss. Release 1.0's failing paths at 0.909 ns held 2,902 cells, and SLVT on 1,545 of them took
+that layout from -78.0 to -19.7 ps at 10.4% SLVT, so SLVT alone cannot close the grade, while a
+new synthesis reaches the same share with every path met. SLVT goes to the loop's syndrome and
+pick, the crossbar's write data (ECC encode into the next-pointer macros), the enqueue adders,
+and the free manager's and status unit's counters, which were the failing classes. Hold delay
+cells stay RVT. The grade's netlist has 5.1% SLVT after synthesis and 10.8% routed, which leaves
+21 points of the 32% budget for a late repair.
+
+The floorplan, the power grid and the placement settings are release 1.0's. The macro columns
+serve the crossbar as before, and in the first trial at 0.909 ns every loop stage and the write
+data kept more than 60 ps, so no macro moved. The grid was sized for 5 uA/um2, while the grade
+draws about 3.9 uA/um2 at the scaled power (129.5 mW estimated from release 1.0's instance
+power, 2.00% drop on VDD and 2.56% on VSS), so it stays. The clock tree is built the same way,
+with the macros' clock pins on buffers of their own beside the nearest register leaf, so the
+macros are clocked with their registers. No useful skew is planned: the macro clock reaches the
+next-pointer macros about 40 ps after the D3 registers, which costs D3 that much, and D2 gains
+it, and with both stages above 70 ps neither needs it moved.
+
+Two things change in the layout. The buffers that bring ``axi_clk``'s mean arrival to ``clk``'s
+step by about 22 ps, and the first trial overshot to 11.2 ps apart, so the last one is sized to
+the closest arrival (3.4 ps). The crossings between the two clocks bound the window in which the
+top may place ``axi_clk``'s edge. Release 1.1 gives 40 ps of lead and 78 ps of lag, and the first
+trial, repaired to the constraints alone, left only 62.7 ps of lag (hold from ``clk`` into the
+register unit at FF). Repair therefore meets the window as extra uncertainty on the crossing
+clock pairs, 42 ps of lead and 80 ps of lag, with ``scan_en`` excepted since it is constant in
+every mode. Hold repair on the global routes then pads only the ends that miss, because padding
+every end under 10 ps took 560 buffers and put the block 10.3% above its 50,000 cells.

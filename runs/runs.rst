@@ -176,3 +176,36 @@ run are also written to ``signoff.csv`` by its ``--record`` option.
      - 0
      - 8,342; 8,343
      - `r14 <r14_release.rst>`_
+   * - r15
+     - before 87f6077 (1.1 GHz grade, release 1.0's layout settings)
+     - GDS; sign-off timing only, passed; window missed
+     - 48,757 / 53,151 at placement
+     - +25.7
+     - 0
+     - +11.4
+     - 0
+     - 0
+     -
+     - `r15 <r15_1100mhz_trials.rst>`_
+   * - r16
+     - 87f6077 (crossings repaired to the window)
+     - sign-off, 27 passed, power and ir in error
+     - 48,757 / 54,685
+     - +45.1
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 8,388
+     - `r16 <r15_1100mhz_trials.rst>`_
+   * - r17
+     - 0ddd631 (release 2.0 layout)
+     - sign-off of the 1.1 GHz grade, SIGNOFF PASS
+     - 48,757 / 54,685
+     - +45.1
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 8,388
+     - `r17 <r17_1100mhz.rst>`_
