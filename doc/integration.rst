@@ -105,8 +105,10 @@ The window for ``axi_clk`` widens. The crossings were repaired to 42 ps of lead 
 63.8 ps and a lag of up to 96.5 ps at every corner (hold from ``axi_clk`` into the core at FF,
 and setup from it at SS). The worst crossing slacks at SS are 223.0 ps (``clk`` to ``axi_clk``)
 and 109.7 ps (``axi_clk`` to ``clk``). The top must hold the rising edge of ``axi_clk`` at its
-pin between 63 ps before and 96 ps after the rising edge of ``clk``, so a top balanced for
-release 1.1 also serves release 2.0.
+pin between 63 ps before and 96 ps after the rising edge of ``clk``, so the window that the top
+kept for release 1.1 also serves release 2.0. The insertion delays are larger than release
+1.1's (by 16.6 ps for ``clk`` and 11.4 ps for ``axi_clk`` at SS), and the top's trees must be
+balanced to those of release 2.0.
 
 The grid of the top must deliver about 185 mA per rail at TT (129.8 mW at 0.7 V), 22% more than
 for release 1.1, of which the macros draw 105.8 mW. The drop inside the block stays under 3% with

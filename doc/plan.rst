@@ -826,8 +826,9 @@ cells stay RVT. The grade's netlist has 5.1% SLVT after synthesis and 10.8% rout
 The floorplan, the power grid and the placement settings are release 1.0's. The macro columns
 serve the crossbar as before, and in the first trial at 0.909 ns every loop stage and the write
 data kept more than 60 ps, so no macro moved. The grid was sized for 5 uA/um2, while the grade
-draws about 3.9 uA/um2 at the scaled power (129.5 mW estimated from release 1.0's instance
-power, 2.00% drop on VDD and 2.56% on VSS), so it stays. The clock tree is built the same way,
+draws about 2.8 uA/um2 at the scaled power (129.5 mW estimated from release 1.0's instance
+power before layout, with 2.00% drop on VDD and 2.56% on VSS; 129.8 mW, 2.01% and 2.57% in run
+r17), so it stays. The clock tree is built the same way,
 with the macros' clock pins on buffers of their own beside the nearest register leaf, so the
 macros are clocked with their registers. No useful skew is planned: the macro clock reaches the
 next-pointer macros about 40 ps after the D3 registers, which costs D3 that much, and D2 gains
