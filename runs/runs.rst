@@ -209,3 +209,14 @@ run are also written to ``signoff.csv`` by its ``--record`` option.
      - 0
      - 8,388
      - `r17 <r17_1100mhz.rst>`_
+   * - r18
+     - b826283
+     - release 2.0 (and 1.0, 1.1 rebuilt), SIGNOFF PASS for all three
+     - 48,449 / 54,433; 48,034 / 54,447; 48,757 / 54,685
+     - +124.0; +123.7; +45.1
+     - 0
+     - +12.3; +12.3; +11.7
+     - 0
+     - 0
+     - 8,342; 8,343; 8,388
+     - `r18 <r18_release.rst>`_

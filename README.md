@@ -85,8 +85,17 @@ in the first trial at 0.909 ns; the placement and the clock tree are the grade's
 | mutants | 85% of all, 70% of control | 26 of 30, 18 of 20, the survivors of release 1.1 |
 | sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed, frozen and goals among them |
 
+Release 2.0 is commit b826283, run r18 ([runs/r18_release.rst](runs/r18_release.rst)). `make
+release RUN=r18` from a fresh clone beside the project's checkout ended in SIGNOFF PASS for all
+three configurations under the release bars: release 1.0 with 29 checks, release 1.1 with 30
+and release 2.0 with 30, each record check comparing the run with its recorded run (r10, r12,
+r17). All six own checks passed on each database, and `make handoff` built and checked the views
+of releases 1.1 and 2.0, with manifests that name the release, r18 and b826283. The layouts of
+releases 1.0 and 1.1 are file for file those of r14, and release 2.0's those of r17.
+
 Every figure in the table comes from run r17 on commit 0ddd631 ([runs/r17_1100mhz.rst](runs/r17_1100mhz.rst)),
-the first trials from r15 and r16 ([runs/r15_1100mhz_trials.rst](runs/r15_1100mhz_trials.rst)).
+which r18 rebuilt file for file; the first trials are r15 and r16
+([runs/r15_1100mhz_trials.rst](runs/r15_1100mhz_trials.rst)).
 What the top must change (clock, port budgets, the `axi_clk` window, power for its grid, scan)
 is in the integration notes (doc/integration.rst, Release 2.0).
 
