@@ -49,5 +49,9 @@ Each record check compared the run's figures with its release's recorded run in
      - 6cf898cb469d17ba
      - the hand-off of r17, made in the checkout, with the same fixed date
 
+``.ci/run`` in a fresh clone of 90efb78 (this record's parent) with an empty HOME passed 9 of 9
+steps in 12 minutes, the grade's bench at 0.909 ns (121 s) and its flow through placement (26 s)
+among them.
+
 The figures of release 2.0 are those of r17 (``r17_1100mhz.rst``), whose layout this run rebuilt
 file for file. Not run: a timing simulation with SDF, ATPG, and reading the views at a real top.
