@@ -57,7 +57,7 @@ eco1-equiv: $(ECO1)/equiv/proved
 
 # Later steps read the change's output as the final stage of a build folder of its own, which
 # make takes as given rather than rebuilding it through the flow of release 1.0.
-ECO1_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1) RTL_FILES="$(ECO1_RTL)" FINAL_GIVEN=1 \
+ECO1_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1) RELEASE=1.1 RTL_FILES="$(ECO1_RTL)" FINAL_GIVEN=1 \
   FLOORPLAN_DEF=$(BUILD)/floorplan/queue_manager.def RESET_X_BENCH=$(ECO1_SRC)/tb/reset_x/reset_x_tb.sv
 
 eco1-signoff: eco1

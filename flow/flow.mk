@@ -141,7 +141,10 @@ clocks: $(BUILD)/final/queue_manager.def
 	  BUILD=$(BUILD) SDC=$(CONSTRAINTS)/func.sdc LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) CORNER=$$corner OUT=$(CLOCKS_DIR) $(if $(CLOCKS_SPEF),SPEF=$(CLOCKS_SPEF)) \
 	    $(PNR) flow/clocks.tcl > $(CLOCKS_DIR)/$$corner.log 2>&1 || { tail -12 $(CLOCKS_DIR)/$$corner.log; status=1; }; \
 	done; \
-	if [ -f $(CLOCKS_DIR)/summary.txt ]; then cat $(CLOCKS_DIR)/summary.txt; fi; exit $$status
+	if [ -f $(CLOCKS_DIR)/summary.txt ]; then cat $(CLOCKS_DIR)/summary.txt; fi; \
+	python3 scripts/check_window.py --summary $(CLOCKS_DIR)/summary.txt --notes doc/integration.rst --release $(RELEASE) \
+	  || status=1; \
+	exit $$status
 
 # layout pictures of the routed block: its floorplan, and the global route's usage map.
 # The heat map fills only in the GUI, so openroad runs it offscreen.

@@ -14,7 +14,7 @@ $(G1100)/src/design.json: $(G1100)/src/inputs.sha256
 	python3 scripts/eco_design.py --design $(ECO1_SRC)/design.json --prefix $(ECO1_SRC) --out $@ \
 	  --period-ns $(G1100_PERIOD_NS) --sdc $(G1100_CONSTRAINTS)/func.sdc
 
-G1100_MAKE = $(MAKE) --no-print-directory BUILD=$(G1100) RTL_FILES="$(ECO1_RTL)" CONSTRAINTS=$(G1100_CONSTRAINTS) \
+G1100_MAKE = $(MAKE) --no-print-directory BUILD=$(G1100) RELEASE=2.0 RTL_FILES="$(ECO1_RTL)" CONSTRAINTS=$(G1100_CONSTRAINTS) \
   LAYOUT_SETTINGS=$(G1100_SETTINGS) FLOORPLAN_DEF=$(G1100)/floorplan/queue_manager.def \
   RESET_X_BENCH=$(ECO1_SRC)/tb/reset_x/reset_x_tb.sv \
   LATENCY_LOG="$(G1100)/signoff/bench/run.test=latency,period_ns=$(G1100_PERIOD_NS).log"
