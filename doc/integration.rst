@@ -251,6 +251,30 @@ the crossing paths at the fast corner, and the slacks already contain the block'
 uncertainty of 30 ps for setup and 8 ps for hold. The edges meet in scan shift as in the
 functional mode, so the same hold limits apply there.
 
+Each release gives the top the window below. ``make clocks`` measures the window of a build on
+the sign-off's parasitics and fails when it is narrower than its release's row, and release 2.1
+carries its window in the sign-off's constraints as well.
+
+.. list-table:: Window for ``axi_clk`` at the pins
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - release
+     - lead, ps
+     - lag, ps
+   * - 1.0
+     - 40
+     - 79
+   * - 1.1
+     - 40
+     - 78
+   * - 2.0
+     - 63
+     - 96
+   * - 2.1
+     - 60
+     - 90
+
 Timing models
 -------------
 
