@@ -11,7 +11,8 @@ RELEASE ?= 1.0
 HANDOFF_VIEWS = $(addprefix $(HANDOFF)/,queue_manager.gds queue_manager.lef queue_manager.v pin_order.txt \
   $(foreach model,$(VIEW_MODELS),queue_manager_$(model).lib) \
   $(foreach corner,$(VIEW_CORNERS),queue_manager_$(corner).spef) \
-  queue_manager_func.sdc queue_manager_shift.sdc loop_slack_SS.rpt loop_slack_FF.rpt)
+  queue_manager_func.sdc queue_manager_shift.sdc loop_slack_SS.rpt loop_slack_FF.rpt \
+  $(if $(SPARE_LIST),spare_list.tsv))
 HANDOFF_TABLES = $(foreach model,$(VIEW_MODELS),$(addprefix $(VIEWS)/$(model)/,block.tsv signoff.tsv model.tsv))
 VIEW_SESSION = BUILD=$(BUILD) HANDOFF=$(HANDOFF) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)
 
@@ -61,6 +62,10 @@ $(HANDOFF)/queue_manager.gds $(HANDOFF)/queue_manager.v: $(HANDOFF)/%: $(BUILD)/
 	@mkdir -p $(@D)
 	cp $< $@
 
+$(HANDOFF)/spare_list.tsv: $(SPARE_LIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
 $(LOOP_SLACK_DIR)/loop_slack_SS.rpt $(LOOP_SLACK_DIR)/loop_slack_FF.rpt &: $(BUILD)/final/queue_manager.def
 	$(MAKE) --no-print-directory loop-slack
 
@@ -73,7 +78,8 @@ $(HANDOFF)/loop_slack_%.rpt: $(LOOP_SLACK_DIR)/loop_slack_%.rpt
 views: $(HANDOFF_VIEWS) $(HANDOFF_TABLES)
 	rm -f $(HANDOFF)/manifest.txt
 	python3 scripts/handoff.py check --handoff $(HANDOFF) --signoff $(SIGNOFF_DIR) --build $(BUILD) \
-	  --views $(VIEWS) --spef $(VIEW_SPEF) --gds-time $(GDS_TIME) $(if $(SAME_ABSTRACT),--same-abstract $(SAME_ABSTRACT))
+	  --views $(VIEWS) --spef $(VIEW_SPEF) --gds-time $(GDS_TIME) $(if $(SAME_ABSTRACT),--same-abstract $(SAME_ABSTRACT)) \
+	  $(if $(SPARE_LIST),--spares $(SPARE_LIST) --spare-start $(SPARE_START))
 
 block-handoff: views
 	python3 scripts/handoff.py manifest --handoff $(HANDOFF) --signoff $(SIGNOFF_DIR) --run '$(RUN)' --release $(RELEASE)

@@ -50,14 +50,15 @@ def read_views(folder):
             kind = re.search(r"CLASS ([A-Z]+(?: [A-Z]+)?)\s*;", body)
             if not size or not kind:
                 raise Unreadable(f"LEF {path}: {master} has no size or class")
+            pins = dict(re.findall(r"^\s*PIN (\S+)\n\s*DIRECTION (\w+)", body, re.M))
             masters[master] = {"area": float(size.group(1)) * float(size.group(2)), "class": kind.group(1),
-                               "flavour": flavour}
+                               "flavour": flavour, "pins": pins}
     return {"masters": masters, "sites": sites}
 
 
 @functools.lru_cache(maxsize=None)
 def read_def(path):
-    """Die, rows, and the master and placement of every component."""
+    """Die, rows, and the name, master and placement of every component."""
     try:
         with open(path) as lines:
             return parse_def(path, lines)
@@ -94,7 +95,9 @@ def parse_def(path, lines):
                 statement = ""
                 if len(words) < 3 or words[0] != "-":
                     raise Unreadable(f"DEF {path}: component not understood: {' '.join(words)}")
-                components.append((words[2], any(word in ("PLACED", "FIXED", "FIRM", "COVER") for word in words)))
+                where = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", " ".join(words))
+                placement = (int(where.group(1)), int(where.group(2)), where.group(3)) if where else None
+                components.append((words[1], words[2], placement))
             else:
                 raise Unreadable(f"DEF {path}: COMPONENTS has no end")
             if len(components) != declared:
@@ -119,24 +122,49 @@ def core_of(design, views):
     return round(x0, 4), round(y0, 4), round(x1, 4), round(y1, 4)
 
 
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def read_spares(path):
+    """{instance: (master, group)} of a spare list."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Unreadable(f"spare list {path}: {error.strerror}")
+    if not lines or lines[0].split("\t")[:2] != ["instance", "cell"] or "group" not in lines[0].split("\t"):
+        raise Unreadable(f"spare list {path} has no header of instance, cell and group")
+    group = lines[0].split("\t").index("group")
+    spares = {}
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) <= group:
+            raise Unreadable(f"spare list {path}: row not understood: {line}")
+        spares[fields[0]] = (fields[1], fields[group])
+    return spares
+
+
 def area_um2(box):
     return (box[2] - box[0]) * (box[3] - box[1])
 
 
-def census(design, views):
-    """Counts and areas by kind: macros, logic (tie cells included), physical-only cells."""
+def census(design, views, spares=frozenset()):
+    """Counts and areas by kind: macros, logic (tie cells included), spare cells, physical-only cells."""
     masters = views["masters"]
-    unknown = sorted({master for master, _ in design["components"] if master not in masters})
+    unknown = sorted({master for _, master, _ in design["components"] if master not in masters})
     if unknown:
         raise Unreadable(f"no LEF view of {len(unknown)} masters: {', '.join(unknown[:4])}")
-    count = {"macro": 0, "logic": 0, "physical": 0, "slvt": 0, "unplaced": 0}
-    area = {"macro": 0.0, "logic": 0.0, "physical": 0.0}
-    for master, placed in design["components"]:
+    count = {"macro": 0, "logic": 0, "spare": 0, "physical": 0, "slvt": 0, "unplaced": 0}
+    area = {"macro": 0.0, "logic": 0.0, "spare": 0.0, "physical": 0.0}
+    for name, master, placement in design["components"]:
         view = masters[master]
+        placed = placement is not None
         if view["class"] == "BLOCK":
             kind = "macro"
         elif view["class"] in ("CORE SPACER", "CORE WELLTAP", "CORE ANTENNACELL"):
             kind = "physical"
+        elif spares and unescape(name) in spares:
+            kind = "spare"
         else:
             kind = "logic"
             count["slvt"] += view["flavour"] == "SLVT"
@@ -179,29 +207,47 @@ def check_routed(report, args, views):
     same = outline == core_of(start, views) and \
         [value / design["scale"] for value in design["die"]] == [value / start["scale"] for value in start["die"]]
     report.check("routed utilization", same and count["unplaced"] == 0,
-                 f"{utilization:.2f} % ({area['logic']:.1f} um2 in {count['logic']:,} cells, buffers and clock "
-                 f"tree included, and {area['macro']:.1f} um2 in {count['macro']} macros; fill, decap and tap "
-                 f"cells left out), {'the' if same else 'not the'} floorplan's die and core, "
-                 f"{count['unplaced']} cells unplaced",
+                 f"{utilization:.2f} % ({area['logic']:.1f} um2 in {count['logic']:,} cells, buffers"
+                 f"{', clock tree and spare cells' if args.spares else ' and clock tree'} included, and "
+                 f"{area['macro']:.1f} um2 in {count['macro']} macros; fill, decap and tap cells left out), "
+                 f"{'the' if same else 'not the'} floorplan's die and core, {count['unplaced']} cells unplaced",
                  "the floorplan's die and core, every cell placed")
 
 
 def check_slvt(report, args, views):
-    count, _ = census(read_def(args.final), views)
+    spares = read_spares(args.spares) if args.spares else {}
+    count, _ = census(read_def(args.final), views, spares)
     if count["logic"] == 0:
         raise Unreadable(f"DEF {args.final} has no logic cells")
     share = 100 * count["slvt"] / count["logic"]
     report.check("SLVT share", share <= SLVT_SHARE,
-                 f"{share:.1f} % ({count['slvt']:,} of {count['logic']:,} logic cells; fill, decap and tap "
-                 f"cells left out)", f"at most {SLVT_SHARE:.0f} %")
+                 f"{share:.1f} % ({count['slvt']:,} of {count['logic']:,} logic cells; "
+                 f"{'spare, ' if spares else ''}fill, decap and tap cells left out)", f"at most {SLVT_SHARE:.0f} %")
+
+
+def check_spares(report, args, design):
+    spares = read_spares(args.spares)
+    masters = {unescape(name): master for name, master, _ in design["components"]}
+    missing = sorted(name for name in spares if name not in masters)
+    other = sorted(name for name in spares if name in masters and masters[name] != spares[name][0])
+    figure = (f"{len(spares)} in {len({group for _, group in spares.values()})} groups, counted apart from the "
+              f"function's cells")
+    if missing:
+        figure += f", {len(missing)} missing from the final DEF ({', '.join(missing[:3])})"
+    if other:
+        figure += f", {len(other)} with another master there ({', '.join(other[:3])})"
+    report.check("spare cells", not missing and not other, figure, "every listed cell in the final DEF with its master")
+    return spares
 
 
 def check_cells(report, args, views):
-    count, _ = census(read_def(args.final), views)
+    design = read_def(args.final)
+    spares = check_spares(report, args, design) if args.spares else {}
+    count, _ = census(design, views, spares)
     deviation = 100 * (count["logic"] - PLANNED_CELLS) / PLANNED_CELLS
     report.check("placed cells", abs(deviation) <= CELL_TOLERANCE and count["unplaced"] == 0,
-                 f"{count['logic']:,} logic cells, {deviation:+.1f} % against {PLANNED_CELLS:,} (macros, fill and "
-                 f"tap cells left out), {count['unplaced']} cells unplaced",
+                 f"{count['logic']:,} logic cells, {deviation:+.1f} % against {PLANNED_CELLS:,} (macros, "
+                 f"{'spare, ' if spares else ''}fill and tap cells left out), {count['unplaced']} cells unplaced",
                  f"{PLANNED_CELLS:,} +/- {CELL_TOLERANCE:.0f} %, since the specification gives no tolerance")
 
 
@@ -234,6 +280,7 @@ def main():
     parser.add_argument("--final", help="DEF of the routed design")
     parser.add_argument("--latency-log", help="log of the bench's latency run")
     parser.add_argument("--lef-dir", default=PLATFORM_LEF, help="the kit's LEF folder")
+    parser.add_argument("--spares", help="spare list of the final DEF, whose cells are counted apart")
     args = parser.parse_args()
     for name in args.checks:
         if name not in CHECKS:

@@ -15,6 +15,8 @@ import sys
 
 import klayout.db
 
+import check_targets
+
 DESIGN = "queue_manager"
 MODES = ("func", "shift")
 CORNERS = ("SS", "TT", "FF")
@@ -23,6 +25,11 @@ LOOP_CORNERS = ("SS", "FF")
 NEXT_POINTER_MACROS = 8
 OBSTRUCTED_LAYERS = tuple(f"M{level}" for level in range(1, 8))
 SUPPLY_LAYER = "M9"
+
+SPARE_COLUMNS = ["instance", "cell", "x_um", "y_um", "orient", "group", "region", "tie_net"]
+# the spare list names orientations as the database does, the DEF as the DEF standard does
+ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270", "FN": "MY", "FS": "MX", "FW": "MXR90", "FE": "MYR90"}
+SHOWN_FAULTS = 5
 
 # a model agrees with the sign-off to 1 ps; past that, the gap needs one of the causes below
 TOLERANCE_PS = 1.0
@@ -257,6 +264,166 @@ def check_abstract(args, faults):
         elif {layer for layer, _ in lef_pins[name]["shapes"]} != {SUPPLY_LAYER} or lef_pins[name]["shapes"] != pin["shapes"]:
             faults.append(f"abstract: {name} is not the database's {SUPPLY_LAYER} straps")
     return signals
+
+
+def read_def_nets(path, instances):
+    """{net: [(instance, pin)]} of every net that reaches one of the instances, names unescaped."""
+    nets = {}
+    with open(path) as file:
+        for line in file:
+            if line.startswith("NETS"):
+                break
+        else:
+            raise Fault(f"{path}: no NETS")
+        name = None
+        text = ""
+        for line in file:
+            if line.startswith("END NETS"):
+                break
+            words = line.split()
+            if words[:1] == ["-"]:
+                name = check_targets.unescape(words[1])
+                text = ""
+                words = words[2:]
+            elif name is None:
+                continue
+            ended = [index for index, word in enumerate(words) if word in ("+", ";")]
+            text += " " + " ".join(words[:ended[0]] if ended else words)
+            if not ended:
+                continue
+            members = [(check_targets.unescape(cell), pin) for cell, pin in re.findall(r"\( (\S+) (\S+) \)", text)]
+            if any(cell in instances for cell, _ in members):
+                nets[name] = members
+            name = None
+    return nets
+
+
+def spare_faults(path, final, start, lef_dir):
+    """Faults of a spare list against the final DEF and the DEF that the spares were added to."""
+    rows = read_rows(path)
+    if not rows or rows[0] != SPARE_COLUMNS:
+        raise Fault(f"{path}: the columns are not {' '.join(SPARE_COLUMNS)}")
+    if any(len(row) != len(SPARE_COLUMNS) for row in rows[1:]):
+        raise Fault(f"{path}: rows without {len(SPARE_COLUMNS)} columns")
+    rows = [dict(zip(SPARE_COLUMNS, row)) for row in rows[1:]]
+    try:
+        masters = check_targets.read_views(lef_dir)["masters"]
+        design = check_targets.read_def(final)
+        before = {check_targets.unescape(name) for name, _, _ in check_targets.read_def(start)["components"]}
+    except check_targets.Unreadable as error:
+        raise Fault(str(error))
+    components = {check_targets.unescape(name): (master, placement) for name, master, placement in design["components"]}
+    faults = []
+
+    # new cells of the final DEF
+    physical = ("CORE SPACER", "CORE WELLTAP", "CORE ANTENNACELL")
+    added = {name for name, (master, _) in components.items()
+             if name not in before and masters.get(master, {}).get("class") not in physical}
+    listed = [row["instance"] for row in rows]
+    faults += [f"{name} is listed twice" for name, count in collections.Counter(listed).items() if count > 1]
+    faults += [f"{name} is new in the final DEF but not listed" for name in sorted(added - set(listed))]
+    for name in listed:
+        if name not in components:
+            faults.append(f"{name} is not in the final DEF")
+        elif name in before:
+            faults.append(f"{name} is in the start DEF already")
+
+    # master and placement
+    scale = design["scale"]
+    for row in rows:
+        if row["instance"] not in components:
+            continue
+        master, placement = components[row["instance"]]
+        if master != row["cell"]:
+            faults.append(f"{row['instance']} is a {master} in the final DEF, listed as {row['cell']}")
+        if placement is None:
+            faults.append(f"{row['instance']} is not placed")
+            continue
+        x, y, orientation = placement
+        if (round(float(row["x_um"]) * scale), round(float(row["y_um"]) * scale), row["orient"]) != \
+                (x, y, ORIENTATIONS.get(orientation)):
+            faults.append(f"{row['instance']} is listed at ({row['x_um']}, {row['y_um']}) {row['orient']}, the final DEF "
+                          f"places it at ({x / scale:.3f}, {y / scale:.3f}) {ORIENTATIONS.get(orientation, orientation)}")
+
+    # tie nets
+    def pin_direction(cell, pin):
+        return masters.get(components.get(cell, (None, None))[0], {}).get("pins", {}).get(pin)
+
+    nets = read_def_nets(final, set(listed))
+    connected = {member: net for net, members in nets.items() for member in members}
+    groups = collections.defaultdict(list)
+    for row in rows:
+        groups[row["group"]].append(row)
+    for group, members in sorted(groups.items()):
+        ties = [row["instance"] for row in members if re.match(r"TIELO", row["cell"])]
+        if len(ties) != 1:
+            faults.append(f"group {group} lists {len(ties)} TIELO cells")
+        for net in sorted({row["tie_net"] for row in members}):
+            drivers = [(cell, pin) for cell, pin in nets.get(net, []) if cell == "PIN" or pin_direction(cell, pin) != "INPUT"]
+            if net not in nets:
+                faults.append(f"tie net {net} of group {group} reaches no listed cell")
+            elif len(ties) == 1 and drivers != [(ties[0], "L")]:
+                faults.append(f"tie net {net} is driven by {drivers[:3]}, not by {ties[0]} L of group {group}")
+        for row in members:
+            net = row["tie_net"]
+            if row["instance"] in ties or row["cell"] not in masters:
+                continue
+            for pin, direction in sorted(masters[row["cell"]]["pins"].items()):
+                on = connected.get((row["instance"], pin))
+                if direction == "INPUT" and on != net:
+                    faults.append(f"{row['instance']} {pin} is on {on or 'no net'}, not on {net}")
+                elif direction == "OUTPUT" and on is not None:
+                    faults.append(f"{row['instance']} {pin} drives {on}")
+
+    # groups alike
+    compositions = {group: sorted(collections.Counter(row["cell"] for row in members).items())
+                    for group, members in groups.items()}
+    usual = collections.Counter(map(tuple, compositions.values())).most_common(1)[0][0] if groups else ()
+    for group, members in sorted(groups.items()):
+        if tuple(compositions[group]) != usual:
+            have = collections.Counter(row["cell"] for row in members)
+            expected = dict(usual)
+            differing = sorted(cell for cell in set(have) | set(expected) if have[cell] != expected.get(cell, 0))
+            faults.append(f"group {group} holds {len(members)} cells, other than the others in {', '.join(differing[:3])}")
+        for column in ("region", "tie_net"):
+            values = sorted({row[column] for row in members})
+            if len(values) != 1:
+                faults.append(f"group {group} has {len(values)} values of {column}: {values[:3]}")
+        strays = [row["instance"] for row in members if not row["instance"].startswith(f"spare_{group}_")]
+        if strays:
+            faults.append(f"group {group} holds {strays[:3]}, not named after it")
+    summary = (f"{len(rows)} cells in {len(groups)} groups of {len(rows) // max(len(groups), 1)}, the final DEF's new cells "
+               f"with their placement, each input on its group's tie net and no output connected")
+    return faults, summary
+
+
+def report_spares(faults, summary):
+    shown = faults[:SHOWN_FAULTS]
+    if len(faults) > SHOWN_FAULTS:
+        shown.append(f"{len(faults) - SHOWN_FAULTS} faults more")
+    return [f"spare list: {fault}" for fault in shown], f"spare list: {summary}"
+
+
+def check_spares(args, faults):
+    listed = os.path.join(args.handoff, "spare_list.tsv")
+    if sha256(listed) != sha256(args.spares):
+        faults.append(f"spare list: not a copy of {args.spares}")
+    found, summary = spare_faults(listed, os.path.join(args.build, "final", f"{DESIGN}.def"), args.spare_start,
+                                  check_targets.PLATFORM_LEF)
+    lines, summary = report_spares(found, summary)
+    faults += lines
+    if not found:
+        print(summary)
+
+
+def spares(args):
+    found, summary = spare_faults(args.list, args.final, args.start, args.lef_dir)
+    lines, summary = report_spares(found, summary)
+    if found:
+        print("\n".join(f"hand-off: {line}" for line in lines), file=sys.stderr)
+        return 1
+    print(summary)
+    return 0
 
 
 def check_same_abstract(args, faults):
@@ -538,7 +705,8 @@ def check_models(args, faults):
 
 
 def check(args):
-    missing = [name for name in view_files()
+    files = view_files() + (["spare_list.tsv"] if args.spares else [])
+    missing = [name for name in files
                if not os.path.isfile(os.path.join(args.handoff, name)) or os.path.getsize(os.path.join(args.handoff, name)) == 0]
     if missing:
         raise Fault(f"missing or empty: {', '.join(missing)}")
@@ -553,7 +721,8 @@ def check(args):
     for step in (lambda: check_netlist_and_layout(args, signals, faults), lambda: check_gds_dates(args, faults),
                  lambda: check_parasitics(args, faults),
                  lambda: check_constraints(args, faults), lambda: check_loop_slack(args, faults)) + \
-            ((lambda: check_same_abstract(args, faults),) if args.same_abstract else ()):
+            ((lambda: check_same_abstract(args, faults),) if args.same_abstract else ()) + \
+            ((lambda: check_spares(args, faults),) if args.spares else ()):
         try:
             step()
         except Fault as fault:
@@ -568,7 +737,7 @@ def check(args):
     if faults:
         print("\n".join(f"hand-off: {fault}" for fault in faults), file=sys.stderr)
         return 1
-    print(f"hand-off: {len(view_files())} views checked")
+    print(f"hand-off: {len(files)} views checked")
     return 0
 
 
@@ -588,6 +757,8 @@ def manifest(args):
              "since the kit has one set of RC rules",
              ""]
     names = view_files() + ["model_check.txt"]
+    if os.path.isfile(os.path.join(args.handoff, "spare_list.tsv")):
+        names.append("spare_list.tsv")
     lines += [f"{sha256(os.path.join(args.handoff, name))}  {name}" for name in names]
     with open(os.path.join(args.handoff, "manifest.txt"), "w") as file:
         file.write("\n".join(lines) + "\n")
@@ -602,6 +773,11 @@ def main():
     context.add_argument("--work", required=True, help="folder of the session that wrote the model")
     checking = commands.add_parser("check", help="every view against the database and the sign-off")
     listing = commands.add_parser("manifest", help="SHA-256 of every view, with the commit and the run")
+    sparing = commands.add_parser("spares", help="a spare list against the final DEF and the DEF before the spares")
+    sparing.add_argument("--list", required=True, help="spare list")
+    sparing.add_argument("--def", dest="final", required=True, help="final DEF with the spares")
+    sparing.add_argument("--start", required=True, help="DEF that the spares were added to")
+    sparing.add_argument("--lef-dir", default=check_targets.PLATFORM_LEF, help="the kit's LEF folder")
     for command in (checking, listing):
         command.add_argument("--handoff", required=True, help="folder of the views")
         command.add_argument("--signoff", required=True, help="output folder of the sign-off")
@@ -610,11 +786,15 @@ def main():
     checking.add_argument("--spef", required=True, help="parasitics that the models were written from")
     checking.add_argument("--gds-time", required=True, help="the time that the GDS carries, as 2026-12-21T03:47:53Z")
     checking.add_argument("--same-abstract", help="abstract of a release whose place at the top this one takes")
+    checking.add_argument("--spares", help="spare list that the hand-off holds a copy of")
+    checking.add_argument("--spare-start", help="DEF that the spares were added to")
     listing.add_argument("--run", default="", help="name of the run")
     listing.add_argument("--release", required=True, help="release that the views belong to")
     args = parser.parse_args()
+    if args.command == "check" and bool(args.spares) != bool(args.spare_start):
+        parser.error("--spares and --spare-start go together")
     try:
-        return {"context": write_context, "check": check, "manifest": manifest}[args.command](args) or 0
+        return {"context": write_context, "check": check, "manifest": manifest, "spares": spares}[args.command](args) or 0
     except Fault as fault:
         print(f"hand-off: {fault}", file=sys.stderr)
         return 1

@@ -119,6 +119,7 @@ def trace_chains(ports, instances, aliases, models, chains):
         output = f"scan_out[{index}]"
         net = output
         flops = []
+        through = []
         inverters = 0
         buffers = 0
         seen = set()
@@ -145,19 +146,95 @@ def trace_chains(ports, instances, aliases, models, chains):
                 net = connections["SI"]
             elif BUFFER.match(master) and "A" in connections:
                 buffers += 1
+                through.append(name)
                 net = connections["A"]
             elif INVERTER.match(master) and "A" in connections:
                 inverters += 1
+                through.append(name)
                 net = connections["A"]
             else:
                 raise ChainError(f"chain {index}: can't trace through {master} {name} (pin {pin} drives {net})")
         if not flops:
             raise ChainError(f"chain {index}: no flop between scan_in[{index}] and {output}")
         flops.reverse()
-        found.append({"index": index, "flops": flops, "length": len(flops), "buffers": buffers,
+        found.append({"index": index, "flops": flops, "through": through, "length": len(flops), "buffers": buffers,
                       "inverters": inverters, "parity": (len(flops) + inverters) % 2})
     loose = sorted(scan_flops - set(owner))
     return found, loose
+
+
+def read_spares(path):
+    """{instance: master} of a spare list."""
+    try:
+        rows = [line.split("\t") for line in Path(path).read_text().splitlines() if line]
+    except OSError as error:
+        raise ChainError(f"spare list {path}: {error.strerror}")
+    if not rows or rows[0][:2] != ["instance", "cell"] or any(len(row) < 2 for row in rows):
+        raise ChainError(f"{path} is not a spare list of instance and cell")
+    return {row[0]: row[1] for row in rows[1:]}
+
+
+def plain(name):
+    return name[1:] if name.startswith("\\") else name
+
+
+def off_chains(instances, models, found, spares):
+    """Flops on no chain by class, and the faults of the spare list against the netlist.
+
+    A reset synchronizer is recognised as the scan stage does it: its first stages have
+    asynchronous pins, and the stage after them is fed, through buffers and inverters, by one.
+    """
+    pins = {name: models[model_of(master, models)] for master, name, _ in instances}
+    drivers = {}
+    for master, name, connections in instances:
+        for pin, net in connections.items():
+            if pins[name].get(pin) == "output":
+                drivers[net] = name
+    cells = {name: (master, connections) for master, name, connections in instances}
+
+    def flop(name):
+        return pins[name].get("CLK") == "input" and ("Q" in pins[name] or "QN" in pins[name])
+
+    def asynchronous(name):
+        return flop(name) and ("RESETN" in pins[name] or "SETN" in pins[name])
+
+    def fed_by_asynchronous(name):
+        net = cells[name][1].get("D")
+        seen = set()
+        while net in drivers and net not in seen:
+            seen.add(net)
+            master, connections = cells[drivers[net]]
+            if not (BUFFER.match(master) or INVERTER.match(master)) or "A" not in connections:
+                return asynchronous(drivers[net])
+            net = connections["A"]
+        return False
+
+    chained = {plain(name): chain["index"] for chain in found for name in chain["flops"] + chain["through"]}
+    classes = {"spare": [], "synchronizer": [], "other": []}
+    faults = []
+    for master, name, connections in instances:
+        if not flop(name) or plain(name) in chained:
+            continue
+        synchronizer = asynchronous(name) or fed_by_asynchronous(name)
+        if plain(name) in spares:
+            classes["spare"].append(name)
+            if synchronizer:
+                faults.append(f"listed spare {plain(name)} is a reset synchronizer")
+        elif synchronizer:
+            classes["synchronizer"].append(name)
+        else:
+            classes["other"].append(name)
+
+    masters = {plain(name): master for master, name, _ in instances}
+    for name, master in sorted(spares.items()):
+        if name not in masters:
+            faults.append(f"listed spare {name} is not in the netlist")
+            continue
+        if masters[name] != master:
+            faults.append(f"listed spare {name} is a {masters[name]} in the netlist, not a {master}")
+        if name in chained:
+            faults.append(f"listed spare {name} is on chain {chained[name]}")
+    return {kind: sorted(names) for kind, names in classes.items()}, faults
 
 
 def wrappers(masters, models):
@@ -256,6 +333,7 @@ def main():
     parser.add_argument("--margin", type=int, default=64, help="cycles shifted beyond the longest chain")
     parser.add_argument("--period", type=float, default=10.0, help="shift clock period in ns")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--spares", help="spare list; every flop on no chain must then be a spare or a reset synchronizer")
     args = parser.parse_args()
 
     out = Path(args.out).resolve()
@@ -263,12 +341,14 @@ def main():
     report = out / "scan_shift.rpt"
     start = time.time()
     lines = [f"netlist {args.netlist}"]
+    # lines for the report only, to keep the console short
+    quiet = set()
 
     def finish(failed, message):
         lines.append(f"result {'FAIL' if failed else 'PASS'}: {message}")
         lines.append(f"run time {time.time() - start:.0f} s")
         report.write_text("\n".join(lines) + "\n")
-        print("\n".join(lines))
+        print("\n".join(line for index, line in enumerate(lines) if index not in quiet))
         sys.exit(1 if failed else 0)
 
     # chains
@@ -284,12 +364,28 @@ def main():
             raise ChainError(f"scan_in and scan_out are not {args.chains} bits wide")
         found, loose = trace_chains(ports, instances, aliases, models, args.chains)
         cell_text = wrappers({master for master, _, _ in instances}, models)
+        if args.spares:
+            spares = read_spares(args.spares)
+            classes, spare_faults = off_chains(instances, models, found, spares)
     except ChainError as error:
         finish(True, str(error))
     total = sum(chain["length"] for chain in found)
     lines.append(f"traced {len(found)} chains, {total} flops, {len(loose)} scan flops on no chain")
     for name in loose[:20]:
         lines.append(f"  on no chain: {name}")
+    if args.spares:
+        lines.append(f"off the chains: {len(classes['spare'])} spare flops (from the spare list), "
+                     f"{len(classes['synchronizer'])} reset synchronizer flops, {len(classes['other'])} other flops")
+        for name in classes["synchronizer"]:
+            lines.append(f"  synchronizer: {name}")
+        for name in classes["other"][:20]:
+            lines.append(f"  other: {name}")
+        for name in classes["spare"]:
+            quiet.add(len(lines))
+            lines.append(f"  spare: {name}")
+        lines.append(f"spare list {args.spares}: {len(spares)} cells, {len(spare_faults)} faults")
+        for fault in spare_faults[:20]:
+            lines.append(f"  {fault}")
     print(f"traced {len(found)} chains with {total} flops in {time.time() - start:.0f} s")
 
     # pattern and testbench
@@ -341,6 +437,9 @@ def main():
                  f"shortest {min(chain['length'] for chain in found)}, failing {len(failed)}")
     if loose:
         finish(True, f"{len(loose)} scan flops are on no chain")
+    if args.spares and (classes["other"] or spare_faults):
+        finish(True, f"{len(classes['other'])} flops on no chain are neither spares nor reset synchronizers, "
+                     f"{len(spare_faults)} faults of the spare list")
     if failed:
         finish(True, f"failing chains: {' '.join(map(str, failed))}")
     finish(False, f"every bit of {len(found)} chains arrived after its chain length with its polarity, no X after the flush")
