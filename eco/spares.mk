@@ -5,7 +5,7 @@ SPARES = $(BUILD)/spares
 SPARES_CONFIG = signoff/queue_manager_spares.toml
 
 spares_inputs = $(G1100)/final/queue_manager.odb flow/setup.tcl flow/corners.tcl $(G1100_CONSTRAINTS)/func.sdc \
-  $(G1100_SETTINGS) eco/spares.tcl
+  $(G1100_SETTINGS) $(G1100)/final/queue_manager.spef eco/spares.tcl
 $(eval $(call content_stamp,$(SPARES)/change,$(spares_inputs)))
 
 $(SPARES)/final/queue_manager.odb: $(SPARES)/change/inputs.sha256
@@ -27,6 +27,7 @@ spares: $(SPARES)/final/queue_manager.gds
 # Later steps read the stage's output as the final stage of a build folder of its own, with the
 # grade's constraints and settings, and the spare list beside it.
 SPARES_MAKE = $(MAKE) --no-print-directory BUILD=$(SPARES) RELEASE=2.1 RTL_FILES="$(ECO1_RTL)" FINAL_GIVEN=1 \
+  SYNTH_DIR=$(G1100)/synth \
   CONSTRAINTS=$(G1100_CONSTRAINTS) LAYOUT_SETTINGS=$(G1100_SETTINGS) FLOORPLAN_DEF=$(G1100)/floorplan/queue_manager.def \
   RESET_X_BENCH=$(ECO1_SRC)/tb/reset_x/reset_x_tb.sv SPARE_LIST=$(SPARES)/final/spare_list.tsv \
   SPARE_START=$(G1100)/final/queue_manager.def \

@@ -8,7 +8,14 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-read_timing_setup
+# setup slack of every register at SS on release 2.0's extraction
+read_spef $build/final/$design.spef
+read_clocked_timing
+set slacks {}
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1] {
+  dict set slacks [get_full_name [$path pin]] [sta::time_sta_ui [$path slack]]
+}
+
 remove_fillers
 global_route -start_incremental
 
@@ -17,7 +24,7 @@ set group_cells {
   flop DFFHQNx1_ASAP7_75t_R 2
   inv INVx1_ASAP7_75t_R 3
   inv_strong INVx4_ASAP7_75t_R 1
-  buf BUFx2_ASAP7_75t_R 1
+  buf BUFx2_ASAP7_75t_R 2
   buf_strong BUFx4_ASAP7_75t_R 1
   nand NAND2x1_ASAP7_75t_R 2
   nor NOR2x1_ASAP7_75t_R 2
@@ -25,12 +32,29 @@ set group_cells {
   oai OAI21x1_ASAP7_75t_R 1
   xor XOR2x1_ASAP7_75t_R 1
   xnor XNOR2x1_ASAP7_75t_R 1
-  mux AO22x1_ASAP7_75t_R 1
+  mux AO22x1_ASAP7_75t_R 2
 }
 set tie_master TIELOx1_ASAP7_75t_R
 
-# Manhattan distance from a function register to the nearest group, in um
+# Manhattan distance from a function register to the nearest group, in um. A register with
+# less slack gets a shorter reach: a gate put into its path at distance d costs
+# 35.5 + 3.3 d - 0.004 d^2 ps at SS with both legs of wire, and 5% more under the late derate.
+# Registers whose reach is under 15 um are listed instead of getting groups of their own.
 set reach_um 30.0
+set tight_um 15.0
+proc gate_cost {distance} {
+  return [expr {1.05 * (35.5 + 3.3 * $distance - 0.004 * $distance * $distance)}]
+}
+proc reach_of {slack} {
+  if {$slack eq ""} {
+    return $::reach_um
+  }
+  set reach 0.0
+  while {$reach < $::reach_um && [gate_cost [expr {$reach + 0.5}]] <= $slack} {
+    set reach [expr {$reach + 0.5}]
+  }
+  return $reach
+}
 
 # function registers and their places
 set registers {}
@@ -38,8 +62,10 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
     lassign [$inst getLocation] x y
+    set pin "[string map {\\ {}} [$inst getName]]/D"
+    set slack [expr {[dict exists $slacks $pin] ? [dict get $slacks $pin] : ""}]
     lappend registers [list [$inst getName] [expr {($x + [$master getWidth] / 2) / double($dbu)}] \
-      [expr {($y + [$master getHeight] / 2) / double($dbu)}]]
+      [expr {($y + [$master getHeight] / 2) / double($dbu)}] [reach_of $slack] $slack]
   }
 }
 puts "spares: [llength $registers] function registers"
@@ -169,7 +195,43 @@ while {[lindex [farthest $centres] 1] > $reach_um} {
   lappend centres [list $x $y]
   set centres [settle $centres]
 }
-puts "spares: [llength $centres] groups for a reach of $reach_um um"
+set flat_groups [llength $centres]
+
+# then groups for the registers that lie beyond their own reach, each at the register that
+# brings the most of them within reach
+proc short_of {centres} {
+  set short {}
+  foreach register $::registers {
+    lassign $register name x y reach
+    if {$reach >= $::tight_um && [lindex [nearest $x $y $centres] 1] > $reach} {
+      lappend short $register
+    }
+  }
+  return $short
+}
+while {[llength [set short [short_of $centres]]] > 0} {
+  set best {}
+  set most 0
+  foreach candidate $short {
+    lassign $candidate name cx cy
+    set count 0
+    foreach register $short {
+      lassign $register name x y reach
+      if {abs($x - $cx) + abs($y - $cy) <= $reach} {
+        incr count
+      }
+    }
+    if {$count > $most} {
+      set most $count
+      set best [list $cx $cy]
+    }
+  }
+  lappend centres $best
+}
+set tight [lmap register $registers {expr {[lindex $register 3] < $tight_um ? $register : [continue]}}]
+puts "spares: [llength $centres] groups, $flat_groups for a reach of $reach_um um and\
+  [expr {[llength $centres] - $flat_groups}] for registers with less slack;\
+  [llength $tight] registers have too little slack for a gate at $tight_um um"
 
 # each group is named after the place that holds most of the registers it serves; resets and
 # the status unit's own registers go by their unit
@@ -316,9 +378,13 @@ foreach group $groups tag [lmap index [lsearch -all $groups *] {format g%02d $in
     [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
 }
 set reached [lrepeat [llength $groups] {0 0.0 {}}]
+set beyond {}
 foreach register $registers {
-  lassign $register name x y
+  lassign $register name x y reach slack
   lassign [nearest $x $y $middles] index distance
+  if {$reach >= $tight_um && $distance > $reach} {
+    lappend beyond [list $name $slack $reach $distance]
+  }
   lassign [lindex $reached $index] count farthest far_name
   incr count
   if {$distance > $farthest} {
@@ -330,7 +396,8 @@ foreach register $registers {
 
 # The revision in ID is read from the register unit's read data, whose decode of address 0x000
 # is made of AND terms of the address register's inverted outputs. A change that sets a new
-# revision joins the widest disjoint terms in spare gates and flips each changed bit with an XOR.
+# revision joins the widest disjoint terms in spare gates and flips each changed bit with an XOR
+# on the data input of that bit's hold mux.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -381,6 +448,41 @@ if {[lsort -integer $covered] ne {0 1 2 3 4 5 6 7 8 9 10 11}} {
   error "the AND terms of the address decode cover bits [lsort -integer $covered] only"
 }
 
+# each revision bit's hold mux, reached from the register's data pin through hold buffers; its
+# enable is the net that every one of them shares
+set muxes {}
+for {set bit 0} {$bit < 16} {incr bit} {
+  set flop [$block findInst "u_regs.r_data_q\[$bit\]\$_DFFE_PP_"]
+  if {$flop eq "NULL"} {
+    error "no register u_regs.r_data_q\[$bit\]"
+  }
+  set net [[$flop findITerm D] getNet]
+  set mux [[driver_of $net] getInst]
+  while {[string match BUF* [[$mux getMaster] getName]]} {
+    set mux [[driver_of [[$mux findITerm A] getNet]] getInst]
+  }
+  if {![string match AO32* [[$mux getMaster] getName]]} {
+    error "u_regs.r_data_q\[$bit\] is loaded through [[$mux getMaster] getName], not a hold mux"
+  }
+  lappend muxes $bit $mux
+}
+set enable {}
+foreach pin {B1 B2} {
+  set shared 1
+  foreach {bit mux} $muxes {
+    if {[[$mux findITerm $pin] getNet] ne [[[lindex $muxes 1] findITerm $pin] getNet]} {
+      set shared 0
+    }
+  }
+  if {$shared} {
+    set enable $pin
+  }
+}
+if {$enable eq ""} {
+  error "the revision bits' hold muxes share no enable"
+}
+set data_pin [expr {$enable eq "B1" ? "B2" : "B1"}]
+
 set report [open $work/groups.txt w]
 puts $report [format "%-5s %-22s %9s %9s %7s %7s %9s %10s  %s" group region x_um y_um w_um h_um registers reach_um farthest]
 set worst 0.0
@@ -392,9 +494,31 @@ foreach group $groups middle $middles result $reached tag [lmap index [lsearch -
 }
 puts $report "\n[llength $groups] groups of [expr {[llength $spares] / [llength $groups]}] cells, [llength $spares] cells;\
   farthest register [format %.2f $worst] um from its group's middle"
+puts $report "registers beyond their reach after placement: [llength $beyond]"
+foreach item $beyond {
+  puts $report [format "  %-60s slack %6.1f ps, reach %4.1f um, group at %5.1f um" {*}$item]
+}
+puts $report "\n[llength $tight] registers with too little setup slack at SS for a gate at $tight_um um (listed in tight_registers.txt)"
+
 puts $report "\naddress 0x000 (ID) as the AND of these terms, each high when its bits of u_regs.ar_addr_q are 0:"
 foreach {name bits} $terms {
   puts $report [format "  %-12s bits %s" $name [join $bits ,]]
+}
+puts $report "\nrevision bits: the hold mux of each bit and the net on its data pin $data_pin, with the nearest group"
+foreach {bit mux} $muxes {
+  lassign [$mux getLocation] x y
+  set x [expr {$x / double($dbu)}]
+  set y [expr {$y / double($dbu)}]
+  lassign [nearest $x $y $middles] index distance
+  puts $report [format "  ID\[%2d\]  %-14s %-22s at %6.1f %6.1f  %-24s group g%02d at %4.1f um" $bit [$mux getName] \
+    [[$mux getMaster] getName] $x $y [[[$mux findITerm $data_pin] getNet] getName] $index $distance]
+}
+close $report
+
+set report [open $work/tight_registers.txt w]
+puts $report [format "%-64s %9s" register slack_ps]
+foreach register $tight {
+  puts $report [format "%-64s %9.1f" [lindex $register 0] [lindex $register 4]]
 }
 close $report
 
@@ -410,6 +534,9 @@ foreach spare $spares {
 close $list
 puts "spares: [llength $groups] groups, [llength $spares] cells, reach [format %.2f $worst] um, $violations routing violations"
 
+foreach net $tie_nets {
+  $net setDoNotTouch 1
+}
 write_db $out/final/$design.odb
 write_def $out/final/$design.def
 set physical [list $tap_master]

@@ -45,10 +45,11 @@ TIMER_GAP_PS = 12.0
 # accepted where the sign-off and the block both find the worst path from the port at this
 # register and the model is the tighter.
 WRITER_ENDPOINTS = {("deq_evt_ready", "min"): "u_status.u_event_fifo.valid_q$_SDFFE_PP0P_/D"}
-# Waived, cause not found: in shift mode only, release 2.0's models give the setup arc of this port
-# 5.4 ps (SS) and 4.6 ps (FF) above the block's worst path, the same path into
-# u_enqueue.taken_q[7] that the functional models match to 0.2 ps. The error is on the safe side,
-# and it is waived only in that mode and direction and up to the bound.
+# Waived: with scan_en held at 1, the model writer times this port's paths into the response FIFO's
+# head registers (head_q[1] and head_q[14]) up to 10 ps slower than the timer of the same session,
+# while the block's worst path into u_enqueue.taken_q[7] is the same in both modes to 0.001 ps. The
+# model's setup arc therefore ends there, 5.4 ps (SS) and 4.6 ps (FF) above the block's worst path.
+# The error is on the safe side, and it is waived only in that mode and direction and up to the bound.
 WAIVED = {("shift", "enq_addr_ready", "max"): 6.0}
 
 
@@ -650,7 +651,7 @@ def compare_model(args, mode, corner):
               and block[key][2:] == signed_block[key][2:] == (port, WRITER_ENDPOINTS[key])):
             causes.append(f"model writer: {-step:.1f} ps tighter than the block's worst path, to {block[key][3]}")
         elif (mode, *key) in WAIVED and -WAIVED[(mode, *key)] <= step < 0:
-            causes.append(f"waived: the model {-step:.1f} ps tighter than the block, cause not found")
+            causes.append(f"waived: the model {-step:.1f} ps tighter than the block, from the writer's timing with scan_en held")
         else:
             unexplained["the model", "from the block"] = step
         unexplained["the views' parasitics", "from the sign-off's"] = block[key][0] - signed_block[key][0]
