@@ -406,3 +406,119 @@ last column names the grade's sign-off run r17.
      - The loop check also times every path into each macro's address and enables (``d2_any``).
      - loop-slack: fails on release 1.0's layout at 0.909 ns (-34.1 ps at bank 1 half 1),
        passes on the grade (+74.1 ps at worst)
+
+Spare cells of release 2.1
+--------------------------
+
+A review of release 2.0 before its production masks found two faults in what was handed over
+(rows 37 and 38). The plan's section on spare cells was then reviewed against the requirements
+and release 2.0's database, with its figures recomputed from the libraries and the layout (rows
+39 to 47). Several cases were found sound: the group counts, area and reach of the first draft
+agreed with the database, the decode of address 0x000 is the AND of all twelve address bits, and
+a search of paths around the macros found every register within the reach. The last column
+names the sign-off run r19 of release 2.1, and the stage's report (build/spares/change).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 33 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 37
+     - The integration notes give the top a window for ``axi_clk`` (63 ps lead and 96 ps lag for
+       release 2.0), which the flow meets by extra uncertainty between the clocks and ``make
+       clocks`` only reports. A later layout whose lag falls to 70 ps passes every check and is
+       handed to a top that keeps 78 ps.
+     - serious
+     - The notes give each release's window in a table, and ``make clocks`` fails a build whose
+       measured window is narrower than its release's row. Release 2.1 also carries its window,
+       60 ps lead and 80 ps lag, as uncertainty between the clocks in its sign-off constraints.
+       The lag stops at 80 ps because ``scan_in[6]``, timed against ``clk``, reaches the scan
+       input of ``u_regs.aw_addr_q[10]`` on ``axi_clk`` with 82.6 ps of hold at FF, a path that
+       ``make clocks`` does not measure.
+     - ``make clocks`` on every release that ``make release`` builds; fails on a summary with
+       the lag doctored to 70 ps; sign-off slack of r19 with the window
+   * - 38
+     - The views check waives up to 6 ps at ``enq_addr_ready`` in shift mode with no cause.
+     - minor
+     - Cause found: with ``scan_en`` held at 1 the model writer times this port's paths into
+       ``u_enqueue.u_response_fifo`` ``head_q[1]`` and ``head_q[14]`` up to 10 ps slower than the
+       timer of the same session, so its setup arc ends there, while the block's worst path into
+       ``u_enqueue.taken_q[7]`` is the same in both modes to 0.001 ps. Freeing ``scan_en`` or
+       holding it at 0 gives the functional arc. The waiver stays, with this reason.
+     - views check (the waiver names the cause)
+   * - 39
+     - The ``ID`` recipe put the XOR between each bit's read value and its hold buffers, taken to
+       be in front of the hold mux. For bits 3, 4, 6, 8, 9 and 11 to 15 the buffers sit between
+       the mux and the register, so the XOR lands after the mux. At revision 0x000A
+       ``r_data_q[3]`` then toggles on every ``axi_clk`` edge while a read waits for
+       ``axi_rready``, and a read held for one cycle returns 0x514D0002.
+     - serious
+     - The XOR goes on the hold mux's data input for every bit. The stage finds each bit's mux,
+       its data net and the nearest group, and any ``ID`` change is tested with a read held for
+       several cycles.
+     - stage report: revision bits and the decode net ``_019670_``
+   * - 40
+     - The cost of a spare gate left out the 5% late derate, so a gate at 30 um costs 135.5 ps
+       rather than 129. With a flat reach of 30 um, 275 registers have less slack than a gate
+       at their distance costs, 143 of them in the status unit. A tap on an existing net slows
+       its other loads by 51 ps at 30 um, which the plan did not give.
+     - serious
+     - The cost carries the derate, and each register's reach follows from its slack, so 13
+       groups are added where registers lie beyond their own reach. The 225 registers whose
+       reach is under 15 um are listed. The plan gives the cost of a tap and its spare ``BUFx4``.
+     - stage report: 2 registers beyond their own reach by 0.2 um at most after legalization;
+       tight_registers.txt
+   * - 41
+     - Four in five registers have an enable. One enable bit takes the ``AO22x1`` and two
+       ``INVx1``, so a group held one such bit and not the "register bit or two" asked for.
+     - minor
+     - A second ``AO22x1`` in each group.
+     - spare list: 51 groups of the same 20 cells
+   * - 42
+     - A change that brings a ``clk`` signal into an ``axi_clk`` register needs hold buffers, as
+       the read data has for the window, and the drive cells were the only buffers.
+     - minor
+     - A second ``BUFx2`` in each group. Hold of the change is signed off again at FF with the
+       window in the constraints.
+     - spare list; sign-off slack with the window
+   * - 43
+     - Most ``clk`` leaves are behind a clock gate, so the nearest leaf can stop a new flop while
+       its unit is gated, and a new ``axi_clk`` sink moves the window at the pins.
+     - minor
+     - The plan and the integration notes tell the change to take a leaf of the registers that
+       the new bit works with, and to run ``make clocks`` again for an ``axi_clk`` sink.
+     - ``make clocks`` (row 37)
+   * - 44
+     - Spare flops and tie nets without dont_touch can be used or split by a later repair, for
+       example a tie fanout repair that adds a tie cell for each input.
+     - minor
+     - The tie nets are dont_touch as well as the spare gates. The spare flops are not, since
+       the tree builder stops on a dont_touch flop. Release 2.0's cells keep the status they
+       were signed off with, and the frozen check holds their places.
+     - frozen: placement and clock tree of release 2.0
+   * - 45
+     - The plan said that only the tie nets are routed, while 67 nets of release 2.0 changed
+       by 1 to 15 segments on the first trial.
+     - minor
+     - The plan, the notes and the goal give the count: 132 nets, the 51 tie nets and 81 nets
+       of release 2.0 that the router moved. With every other net held in place the router
+       found no access to 7 spare pins (DRT-0073). The smallest set of moves was not searched.
+     - goals: nets_rerouted 132
+   * - 46
+     - The spare flops are not scan flops, so a used one is a flop that ATPG can neither set
+       nor observe.
+     - minor
+     - Kept: the set uses the design's own ``DFFHQNx1`` and stays off the chains, as asked. The
+       scan check names them, and a change that uses one lists it for ATPG.
+     - scan-shift: 102 spare flops off the chains, named
+   * - 47
+     - Every later change also sets a new ``ID``, so a fix in the register unit competes with
+       the revision for the XOR gates there.
+     - minor
+     - The plan names the four groups nearest the read data, which hold four ``XOR2x1`` and four
+       ``XNOR2x1``, and a fix there takes the next group's gates.
+     - stage report: nearest group of each revision bit

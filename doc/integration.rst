@@ -116,6 +116,79 @@ the bumps of Power and bumps. The two flops of the clear (``u_regs.clear_cmd`` a
 ``u_control.clear_cmd_q``) are on the scan chains, whose lengths and order are new (longest 649
 flops, shortest 241), so ATPG patterns must be generated again for release 2.0.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with 1,020 spare cells in its base, so that a later fix can be made
+on the metal layers alone. The RTL, function, ``ID`` (0x514D0002), ports, pins, pin order and
+outline are release 2.0's, and so are the place, master and clock connection of every cell of
+release 2.0. The spares are 51 groups of 19 cells with a tie cell each (*Plan*, Spare cells),
+placed in free sites. Their 51 tie nets were routed, and the router moved 81 nets of release 2.0
+by a few segments to reach the spares' pins. Figures in this section come from run r19.
+
+Nothing changes at the pins, and the constraints for the top, the abstract and the pin order are
+release 2.0's (the views check holds the abstract and ``pin_order.txt`` equal to release 2.0's).
+The GDS, the netlist, the parasitics and the timing models are new files and replace release
+2.0's, and the spare list is a new view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - release 2.0
+     - release 2.1
+   * - cells
+     - 54,685 placed
+     - 54,685 placed and 1,020 spare (969 spares, 51 ties)
+   * - setup at SS, hold at FF (func / shift)
+     - +45.1 ps, +12.1 / +11.7 ps
+     - +7.1 ps, +2.7 / +11.8 ps with the window in the constraints (``scan_in[6]`` into
+       ``u_regs.aw_addr_q[10]``); every path within one clock as in release 2.0
+   * - power on the throughput workload at TT
+     - 129.8 mW
+     - 129.8 mW (1.3 uW more)
+   * - leakage at TT
+     - 2.545 mW
+     - 2.545 mW (0.1 uW more)
+   * - static drop at the bumps of this document
+     - 2.01% VDD, 2.57% VSS
+     - 2.01% VDD, 2.57% VSS
+   * - edge of ``axi_clk`` at its pin, against ``clk``
+     - 63 ps before to 96 ps after
+     - 60 ps before to 80 ps after, carried in the sign-off's constraints
+   * - scan
+     - all 9,964 flops on the 16 chains
+     - the same chains; the 102 spare flops are off them
+
+The window of release 2.1 is narrower on the lag side than release 2.0's, because its sign-off
+holds every path to it. The scan input of ``u_regs.aw_addr_q[10]`` on ``axi_clk`` is reached
+from ``scan_in[6]``, which the constraints time against ``clk``, with 82.6 ps of hold at FF. The
+path is idle in the functional mode (``scan_en`` at 0), and ``make clocks``, which measures the
+crossings between registers, does not see it. Both windows contain release 1.1's (40 and
+78 ps), which the top keeps.
+
+The spares draw no dynamic power, since every input is tied low and no spare flop is clocked.
+The insertion delays and the crossing slacks are release 2.0's, and the top's trees stay
+balanced to them.
+
+A metal-only change starts from the spare list (``spare_list.tsv``), which gives each spare's
+instance, cell, place (the DEF origin in um and orientation), group, region and tie net. The
+change picks the spares of the group nearest to the logic it changes, cuts their inputs' branches
+of the group's tie net, connects them to the new nets, and leaves the unused ones on the tie.
+The layout is changed by routing alone, since every cell of the base stays where it is. A spare
+flop's clock pin goes to a leaf net within the group's reach that clocks the registers the new
+bit works with, since most ``clk`` leaves are behind a clock gate, and that leaf is timed again.
+A new ``axi_clk`` sink moves the window above, so ``make clocks`` runs again and the new window
+comes to the top. Registers whose setup slack is under 88 ps at SS take a gate only from a group
+within 15 um, and the stage lists them (``build/spares/change/tight_registers.txt``).
+
+Each change also sets a new revision in ``ID[15:0]``. One ``XOR2x1`` (or ``XNOR2x1``) for each
+bit that changes goes on the data input of that bit's hold mux in front of ``u_regs.r_data_q``,
+with the decode of address 0x000 on its other input (*Plan*, Spare cells). The stage reports the
+decode net, each bit's mux and data net and the nearest group (``build/spares/change/groups.txt``),
+and the change is tested with an ``ID`` read whose ``axi_rready`` is held low for several cycles.
+
 Pins
 ----
 
@@ -273,7 +346,7 @@ carries its window in the sign-off's constraints as well.
      - 96
    * - 2.1
      - 60
-     - 90
+     - 80
 
 Timing models
 -------------
@@ -535,9 +608,10 @@ Views
 -----
 
 ``make handoff RUN=NAME`` writes the views below to ``build/eco1/handoff/`` from the changed
-database of release 1.1 and to ``build/1100mhz/handoff/`` from the database of release 2.0
-(``make handoff-1.1`` and ``make handoff-2.0`` write one of them), and ``make handoff-1.0
-RUN=NAME`` writes those of release 1.0 to ``build/handoff/``. Either runs after ``make signoff``, whose outputs the checks read. Built views
+database of release 1.1, to ``build/1100mhz/handoff/`` from the database of release 2.0 and to
+``build/spares/handoff/`` from that of release 2.1 (``make handoff-1.1``, ``handoff-2.0`` and
+``handoff-2.1`` write one of them), and ``make handoff-1.0 RUN=NAME`` writes those of release 1.0
+to ``build/handoff/``. Either runs after ``make signoff``, whose outputs the checks read. Built views
 are not kept in the repository. The build stops on a view that is missing, empty or fails its check.
 
 .. list-table::
@@ -570,6 +644,9 @@ are not kept in the repository. The build stops on a view that is missing, empty
    * - ``model_check.txt``
      - each model's port arcs against the sign-off's port paths, with the cause of every
        difference over 1 ps
+   * - ``spare_list.tsv``
+     - release 2.1 only: every spare and tie cell with its cell, place, orientation, group,
+       region and tie net
    * - ``manifest.txt``
      - SHA-256 of each file, the release, the commit and the run
 
@@ -581,3 +658,9 @@ model loaded in turn, and its ports are routed globally and timed there. Each li
 gives the edge, the centre of the pin along it in um, the layer and the pin name, in order along
 each edge, and the tables of this document are generated from the same pins by
 ``scripts/pin_table.py``. The LEF carries no antenna values.
+
+For release 2.1 the check also holds ``spare_list.tsv`` to the routed database: the cells that
+are new against release 2.0's final DEF are exactly those listed, each at its place and with its
+cell and orientation, every input of a spare is on its group's tie net, which its group's
+``TIELOx1`` alone drives, no output of a spare is connected, and every group has the same cells.
+A list with one spare moved, one tie net swapped or one row missing fails the check.

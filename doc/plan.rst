@@ -843,3 +843,240 @@ register unit at FF). Repair therefore meets the window as extra uncertainty on 
 clock pairs, 42 ps of lead and 80 ps of lag, with ``scan_en`` excepted since it is constant in
 every mode. Hold repair on the global routes then pads only the ends that miss, because padding
 every end under 10 ps took 560 buffers and put the block 10.3% above its 50,000 cells.
+
+Spare cells
+-----------
+
+Release 2.1 is release 2.0 with a set of spare cells in its base, so that a fix after tape-out
+can be made on the metal layers alone. The function, the RTL, ``ID``, the ports, the pins and
+the place and master of every cell of release 2.0 stay as they are. A stage on release 2.0's
+routed database (eco/spares.tcl) places the spares in free sites, ties their inputs and routes
+the tie nets.
+
+The changes that such a block takes late are small: a term added to a condition, a polarity
+put right, a register bit to delay or hold a signal, a wrong constant, a new revision in
+``ID``. The cell types follow from them.
+
+.. list-table:: Changes and the cells they take
+   :header-rows: 1
+   :widths: 50 50
+
+   * - change
+     - cells
+   * - invert or buffer a signal, drive a longer wire or more loads, pad a hold path
+     - ``INVx1``, ``INVx4``, ``BUFx2``, ``BUFx4``
+   * - gate a term into an enable or a qualifier
+     - ``NAND2x1``, ``NOR2x1``, with ``INVx1``
+   * - add a term to an AND-OR or OR-AND of a next state
+     - ``AOI21x1``, ``OAI21x1``
+   * - compare, toggle a bit, change a constant read value
+     - ``XOR2x1``, ``XNOR2x1``
+   * - select between two values, hold a register with an enable
+     - ``AO22x1`` with ``INVx1`` on the select, since the kit has no 2:1 mux cell
+   * - a register bit or two (a delayed copy, an edge detector, a sticky flag)
+     - ``DFFHQNx1``, the flop that synthesis maps to before scan, with ``INVx1`` for a true
+       output
+
+All are RVT, the flavour of most of the function's cells. Four in five of the block's registers
+have an enable, so the group holds two register bits with their enable muxes: two ``DFFHQNx1``
+and two ``AO22x1``, with one ``INVx1`` for the shared select and one for each flop's output.
+The rest serves the condition around them, and the second ``BUFx2`` pads a new crossing into
+``axi_clk``, whose paths carry hold buffers for the window at the pins.
+
+.. list-table:: The group
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - cell
+     - count
+     - use
+   * - ``DFFHQNx1``
+     - 2
+     - register bits
+   * - ``AO22x1``
+     - 2
+     - enable muxes
+   * - ``INVx1``
+     - 3
+     - the flops' outputs and the muxes' select
+   * - ``BUFx2``
+     - 2
+     - delay and drive
+   * - ``INVx4``, ``BUFx4``
+     - 1 each
+     - polarity and drive
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - gating
+   * - ``AOI21x1``, ``OAI21x1``, ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - complex terms and comparison
+   * - ``TIELOx1``
+     - 1
+     - tie of every input in the group
+
+A group is 19 spares and a tie cell, 20 cells in 2.29 um2. Spares are counted apart from the
+function's placed cells, whose check and band stay as they are.
+
+A spare helps only if it is close to the logic that it changes. The reach is the distance from
+a function register to the middle of the nearest group, in Manhattan measure. A gate that is put
+into a path at the reach adds its own delay and a wire of the reach to it and back. With the
+platform's wire figures (0.173 fF/um, 32 ohm/um) and the SS Liberty, a ``NAND2x1`` between two
+``DFFHQNx1`` costs the following against a direct connection: the table delay with the wire's
+capacitance, plus the Elmore delay of both legs, and 5% more under the constraints' late derate.
+The stage uses a fit of these figures, 1.05 (35.5 + 3.3 d - 0.004 d\ :sup:`2`) ps at d um, which
+is up to 2 ps above them.
+
+.. list-table:: Cost of a spare gate at the reach, SS
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - reach, um
+     - cost, ps
+     - with derate, ps
+     - of 909 ps
+   * - 0
+     - 35.5
+     - 37.3
+     - 4%
+   * - 10
+     - 68.1
+     - 71.5
+     - 8%
+   * - 20
+     - 99.4
+     - 104.4
+     - 11%
+   * - 30
+     - 129.0
+     - 135.5
+     - 15%
+   * - 40
+     - 159.5
+     - 167.5
+     - 18%
+
+A change that taps an existing net for a spare's input slows that net's other loads as well. A
+branch of 10, 20 or 30 um on the output of a ``DFFHQNx1`` adds 28.0, 39.9 and 51.3 ps to them,
+so a tap on a net whose other loads have less slack than that takes its branch from a spare
+``BUFx4`` beside the driver.
+
+In release 2.0, 86.6% of the register data ends keep at least 130 ps of setup at SS (run r17).
+The set is sized in two steps. Groups are first placed until every register lies within 30 um,
+which takes 38 groups by the query below. Each register's own reach is then the distance at
+which the derated cost equals its setup slack, up to 30 um, and groups are added where
+registers lie beyond their own reach, each at the register that brings the most of them within
+it. A register whose own reach is under 15 um (slack under 88 ps) gets no group of its own: a
+change there needs a group within that distance or a faster cell, and the stage lists these 225
+registers (62 of them in the status unit's event FIFO and 40 in the crossbar). This adds 13
+groups, in the status unit, the control counters, the crossbar and the dequeue output.
+
+.. list-table:: Groups for each reach, by the stage's query
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - reach
+     - groups
+     - cells
+   * - 20 um for every register
+     - 65
+     - 1,300
+   * - 25 um for every register
+     - 46
+     - 920
+   * - 30 um for every register
+     - 38
+     - 760
+   * - 30 um, less where the slack is less, 15 um at least
+     - 51
+     - 1,020
+   * - 40 um for every register
+     - 29
+     - 580
+
+The set is 51 groups, 1,020 cells (969 spares and 51 ties) in 116.7 um2, which is 2.1% of the
+48,757 cells of the grade's netlist and 1.9% of its 54,685 placed cells. Over the block's
+36,000 um2 of standard-cell rows this is one group per 710 um2, a pitch of about 27 um. As
+placed, the farthest register is 28.65 um from its group, half of the registers are within
+11.2 um and nine in ten within 19.0 um. Two registers are beyond their own reach by 0.2 um at
+most, where the legalizer moved their group.
+
+The groups are placed by query along the data flow. Each place below is found by its registers,
+and its first group stands at the register nearest to their median. Groups are then added at the
+register farthest from any group, and each moves to the register nearest to the middle of those
+it serves, taken along the diagonals, where a Manhattan ball is a square. A group is named after
+the place that holds most of the registers it serves.
+
+.. list-table:: Places of the groups
+   :header-rows: 1
+   :widths: 45 35 20
+
+   * - place
+     - registers
+     - groups
+   * - crossbar, one place per bank, in the channels and along the south edge
+     - ``u_crossbar.gen_bank[j]``
+     - 18, and 1 for the crossbar's shared registers
+   * - enqueue pipeline beside the tail records
+     - ``u_enqueue``
+     - 8
+   * - dequeue loop beside the head records, and its answer FIFO at the east pins
+     - ``u_dequeue``
+     - 4 and 4
+   * - free manager, one place per bank
+     - ``u_free_manager.gen_bank[j]``
+     - 6
+   * - register unit, at its read data near the north pins
+     - ``u_regs.r_data_q``
+     - 2
+   * - control
+     - ``u_control``
+     - 2
+   * - status unit and its event FIFO near the east pins
+     - ``u_status``
+     - 4 and 2
+
+Release 2.0's placer put the free lists' stores in the north strip and the crossbar's posted
+writes along the south edge, the other way round from the floorplan above, and the groups follow
+the registers. Every cell of release 2.0 is locked while the fill is removed and the groups go to
+the nearest free sites, and the fill comes back after routing. No group spans more than 5.7 um.
+Macros block M1 to M4 only. A search of paths around them, made on the 38 groups of the first
+step, found no register farther than 29.0 um from a group, so the Manhattan reach holds.
+
+The router moves wires of release 2.0 to reach the spares' pins. With every other net held in
+place it found no access to 7 of them (DRT-0073), and left free it moved 81 nets of release 2.0
+by a few segments near the groups. The sign-off counts 132 nets routed again, the 51 tie nets
+among them. No cell of release 2.0 moves.
+
+Each group's inputs, the flops' data and clock included, sit on one net from its ``TIELOx1``,
+not on the rails. A tie cell keeps gate inputs off the supply, and a change frees an input by
+cutting its branch of the tie net on M1 to M3, where a rail could not be cut. With every input
+low the spares do not switch and only leak. The spare gates and the tie nets are dont_touch, so
+that no repair uses or splits them. The spare flops are not, since the tree builder stops on a
+dont_touch flop.
+
+The spare flops are not clocked now. Clocking them from the nearest leaf would add 102 sinks to
+release 2.0's tree, change the loads and wires of its leaf nets, and move the skew and the
+``axi_clk`` window that were signed off. A change that uses a spare flop connects its clock pin
+to a leaf net within the reach, which adds one sink to a leaf of 19 to 32, and times that leaf
+again. The leaf must belong to the clock gate of the registers that the new bit works with,
+since most ``clk`` leaves are behind one of the four clock gates. A new sink on ``axi_clk`` moves
+the window at the pins, so ``make clocks`` runs again and the window goes to integration. The
+spare flops are off the scan chains, so ATPG treats a used one as a non-scan flop, and the
+change lists it.
+
+``ID`` is read through ``u_regs.r_data_q``, which loads each bit through a hold mux (an
+``AO32x1`` whose data input is the bit's read value). Some bits carry hold buffers in front of
+that input and others between the mux and the register. The decode of address 0x000 is one net
+in release 2.0 (``_019670_``, the AND of the inverted outputs of all twelve bits of
+``u_regs.ar_addr_q``). A new revision is set on metal with an ``XOR2x1`` (or ``XNOR2x1`` on the
+inverted decode) for each bit that changes, put on the mux's data input, with the decode net on
+its other input. The register must not toggle while a read waits for ``axi_rready``, which it
+would if the gate went after the mux, so any ``ID`` change is tested with a read held for
+several cycles. The stage reports the decode net, each bit's mux and data net, and the nearest
+group, which lies within 1.3 to 23.2 um. The four groups nearest the read data (g38, g40, g41
+and g42) hold four ``XOR2x1`` and four ``XNOR2x1``, so any revision up to 0x00FF, which differs
+from 0x0002 in at most eight bits, fits, and further bits can use their ``NAND2x1``, ``NOR2x1``
+and ``INVx1`` for an OR or an AND with the decode. A fix in the register
+unit competes with the revision for these gates, and then takes the next group's. The read data
+has at least 223 ps of setup at SS in release 2.0, more than a gate at 23 um costs.

@@ -44,3 +44,18 @@ queue_manager_eco1,setup_slack_ns,0.123739
 queue_manager_eco1,synth_cells,48034
 queue_manager_eco1,timed_endpoints,44030
 queue_manager_eco1,wire_length_um,594886
+queue_manager_spares,bench_dequeue_mcells_per_s,1098.9
+queue_manager_spares,bench_enqueue_mcells_per_s,1098.9
+queue_manager_spares,cell_area_um2,8504.7
+queue_manager_spares,core_area_um2,66395.2
+queue_manager_spares,die_area_um2,68673
+queue_manager_spares,excepted_endpoints,16
+queue_manager_spares,exceptions,6
+queue_manager_spares,hold_slack_ns,0.002651
+queue_manager_spares,max_delays_ns,0.909
+queue_manager_spares,period_ns,0.909
+queue_manager_spares,power_mw,129.762
+queue_manager_spares,setup_slack_ns,0.007124
+queue_manager_spares,synth_cells,48757
+queue_manager_spares,timed_endpoints,44034
+queue_manager_spares,wire_length_um,618963

@@ -19,8 +19,8 @@ the south strip.
 ## Targets
 
 The table gives release 1.0 as signed off in r10; release 1.1, the same layout with the
-statistics clear added, and release 2.0, the 1.1 GHz grade of release 1.1, have their own
-tables below.
+statistics clear added, release 2.0, the 1.1 GHz grade of release 1.1, and release 2.1, release
+2.0 with spare cells, have their own tables below.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
@@ -46,6 +46,45 @@ database that repairs hold on the sign-off's extraction; the record
 [runs/r10_closure.rst](runs/r10_closure.rst) traces the cause and sets the flow's last slack
 against the sign-off's, endpoint by endpoint. The SRAM views are typical only, so every figure
 that involves the macros' timing or power is an estimate.
+
+## Release 2.1
+
+Release 2.1 is release 2.0 with spare cells in its base, so that a fix after tape-out can be
+made on the metal layers alone. The function, RTL, bench, `ID`, ports, pins, pin order and
+outline are release 2.0's, and so are the place, master and clock connection of each of its
+cells. A stage on release 2.0's routed database (eco/spares.tcl, `make spares`) places 51
+groups of 19 spare cells and a tie cell by query along the data flow, ties every input, routes
+the tie nets and fills again. It is signed off by signoff/queue_manager_spares.toml, which
+includes the grade's locked limits, uses the grade's constraints with the `axi_clk` window added
+(constraints/spares/window.sdc), and freezes release 2.0's ports, pins, pin order, outline,
+placement and clock tree. The plan's section Spare cells derives the cells, the group, the reach
+and the count, and the design review's last section holds the faults found in release 2.0 and
+in that plan.
+
+<img src="runs/r19_spares.png" alt="release 2.1 with its spare groups" width="640">
+
+The routed block of run r19 with its 51 spare groups boxed and named; one group up close, with
+its tie net, is [runs/r19_spare_group.png](runs/r19_spare_group.png).
+
+| target | specification | release 2.1 (r19) |
+|---|---|---|
+| spare cells | a set for metal-only changes, about 1% of the function's cells | 1,020 cells (969 spares, 51 ties) in 51 groups, 2.1% of the 48,757 synthesized cells; counted apart from the placed cells |
+| reach | short wires at 1.1 GHz | every register within 28.65 um of a group (half within 11.2 um), and within the distance its setup slack pays for, down to 15 um; 225 registers with less than 88 ps are listed |
+| `ID[15:0]` on metal | changeable | one XOR per changed bit on the hold mux of `u_regs.r_data_q`, with the decode of address 0x000 (`_019670_`); 4 XOR2 and 4 XNOR2 in the groups beside the read data |
+| release 2.0 kept | no cell moved, removed or resized; ports, pins, pin order, outline | frozen passed; cells_added 1,020, cells_moved, removed, resized 0; abstract and pin order equal to release 2.0's (views check) |
+| nets routed again | no more than the new nets need | 132: the 51 tie nets and 81 nets of release 2.0 moved to reach the spares' pins (open item below) |
+| setup at SS, hold at FF | 0.909 ns, uncertainty 30 and 8 ps, with the window | +7.1 ps (func), +2.7 ps (func), +11.8 ps (shift); paths within one clock as in release 2.0 (+45.1, +12.1) |
+| `axi_clk` window at the top | the notes' window, held by a check | 60 ps lead and 80 ps lag in the sign-off's constraints; `make clocks` measures 63.8 and 96.5 |
+| scan | spare flops off the chains, named | 9,964 flops on the 16 chains; 102 spare flops off them, named by make scan-shift |
+| loop slack through each next-pointer macro | none negative | worst setup +74.1 ps, worst hold +17.5 ps |
+| power, leakage at TT | against release 2.0 | 129.8 mW and 2.545 mW, 1.3 uW and 0.1 uW more |
+| static IR drop | 3% per rail | 2.01% VDD, 2.57% VSS |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks, frozen and goals among them; six own checks passed |
+
+Every figure in the table comes from run r19 ([runs/r19_spares.rst](runs/r19_spares.rst)). What
+the top must change (nothing at the pins; the new views and the spare list) and how a
+metal-only change uses the spare list are in the integration notes (doc/integration.rst,
+Release 2.1).
 
 ## Release 2.0
 
@@ -228,18 +267,36 @@ expression's own text and the patch changed none of theirs. What stays open for 
 
 What stays open for release 2.0:
 
-- The views check waives one difference that it cannot explain: in shift mode only, the
-  models' setup arc at `enq_addr_ready` is 5.4 ps (SS) and 4.6 ps (FF) tighter than the block's
-  worst path, which the functional models match to 0.2 ps. The bound of the check on the gap
-  between the two timers was raised from 10 to 12 ps for one AO32x1 arc at 0.49 fF that the
-  layout tool reads 10.1 ps faster than the sign-off's timer (run r17).
-- The crossing window is met by repair to extra uncertainty on the crossing clock pairs in the
-  flow, so the sign-off constraints, which the top receives, do not hold it; `make clocks`
-  measures it on each build.
+- The views check waives one difference: in shift mode only, the models' setup arc at
+  `enq_addr_ready` is 5.4 ps (SS) and 4.6 ps (FF) tighter than the block's worst path. With
+  `scan_en` held at 1, the layout tool's model writer times this port's paths into two head
+  registers of the enqueue response FIFO up to 10 ps slower than its own timer, so the arc ends
+  there (safe side). Which arc inside the writer grows was not found. The bound of the check on
+  the gap between the two timers was raised from 10 to 12 ps for one AO32x1 arc at 0.49 fF that
+  the layout tool reads 10.1 ps faster than the sign-off's timer (run r17).
+- The crossing window of releases 1.0 to 2.0 is met by repair in the flow, and their sign-off
+  constraints do not hold it. `make clocks` fails a build whose measured window is narrower
+  than its release's row in the integration notes (Clocks), and release 2.1 carries its window
+  in its sign-off constraints. Neither measures the window in scan shift.
 - The grade's placed cells (54,685, +9.4%) are close to the project's band of 10%, which the
   window's hold buffers nearly broke (r16).
 - The mutant draw is that of release 1.1 (the same survivors); no draw was made on the grade's
   netlist, since the draw follows the RTL.
+
+What stays open for release 2.1:
+
+- The router moved 81 nets of release 2.0 by a few segments to reach the spares' pins, so the
+  sign-off counts 132 nets routed again for 51 new ones. With every other net held in place it
+  found no access to 7 spare pins, and the smallest set of nets that must move was not searched.
+- No metal-only change has been made with the spares, not even a trial of a new `ID` revision.
+  The recipe rests on the stage's report of the decode net and the hold muxes.
+- 225 registers have less than 88 ps of setup at SS and take a spare gate only from a group
+  within 15 um, or with a faster cell; the stage lists them.
+- The spare flops are not scan flops, so a change that uses one adds a flop that ATPG can
+  neither set nor observe.
+- The window of release 2.1 is 80 ps on the lag side, not release 2.0's 96 ps, because the scan
+  input of `u_regs.aw_addr_q[10]` from `scan_in[6]` keeps 82.6 ps of hold at FF; `make clocks`
+  measures the register crossings only.
 
 The hand-off's SPEF files now carry the GDS's fixed time, so every view of a release rebuilds to
 the same file, and the views check fails a SPEF with another date (seen on the views of release
@@ -306,45 +363,51 @@ bench, synthesizes it, runs the change stage on the routed database of release 1
 GDS and proves the changed netlist against the patched RTL, all in build/eco1. The 1.1 GHz grade
 (release 2.0) builds the same patched sources in build/1100mhz through the same stages with its
 own constraints and settings: `make 1100mhz-place`, `make 1100mhz-final`, and any other target
-of the flow with the prefix `1100mhz-`.
+of the flow with the prefix `1100mhz-`. `make spares` adds the spare cells of release 2.1 to the
+grade's routed database in build/spares and writes its GDS and spare list, and the own checks
+and views of release 2.1 run there with the prefix `spares-`.
 
 `make ci` is the test command that CI runs: the reference model's tests, the lock, design,
 bench, coverage and mutant checks of the sign-off on the patched RTL and bench of release 1.1,
 the flow of release 1.0 through placement, equivalence of the placed netlist with the RTL, the
 early sign-off and the floorplan check, and then the lock, design and bench checks of the 1.1 GHz
-grade (its bench runs at 0.909 ns) and the grade's flow through placement. Since rtl/ and tb/ of release 1.0 no longer change and
+grade (its bench runs at 0.909 ns), the grade's flow through placement, and the lock and design
+checks of release 2.1's configuration. Since rtl/ and tb/ of release 1.0 no longer change and
 the patched copy differs from them only by the clear, CI no longer runs the design, bench,
 coverage and mutant checks on release 1.0's own RTL and bench. Those checks remain in `make
 signoff-ci` and in the whole sign-off of release 1.0 (`make signoff-1.0`).
 
-`make signoff` runs `make signoff-1.0`, `make signoff-1.1` and `make signoff-2.0`. The first
-rebuilds release 1.0 to GDS and runs the whole sign-off of signoff/queue_manager.toml, the second
-makes the change and runs the sign-off of signoff/queue_manager_eco1.toml, and the third builds
-the 1.1 GHz grade and runs the sign-off of signoff/queue_manager_1100mhz.toml. Each records its figures in
-runs/signoff.csv and then runs the project's own checks of what the sign-off command does not
-measure (`make checks`, and the same checks on build/eco1 and build/1100mhz), and draws its
-pictures. Release 1.0 also writes the flow's timing against the sign-off's (`make
+`make signoff` runs `make signoff-1.0`, `make signoff-1.1`, `make signoff-2.0` and `make
+signoff-2.1`. The first rebuilds release 1.0 to GDS and runs the whole sign-off of
+signoff/queue_manager.toml, the second makes the change and runs the sign-off of
+signoff/queue_manager_eco1.toml, the third builds the 1.1 GHz grade and runs the sign-off of
+signoff/queue_manager_1100mhz.toml, and the fourth adds the spare cells and runs the sign-off of
+signoff/queue_manager_spares.toml. Each records its figures in runs/signoff.csv and then runs the
+project's own checks of what the sign-off command does not measure (`make checks`, and the same
+checks on build/eco1, build/1100mhz and build/spares), and draws its pictures. Release 1.0 also writes the flow's timing against the sign-off's (`make
 timing-table`):
 
 | target | check |
 |---|---|
-| `make targets` | starting utilization at the floorplan, utilization after routing, SLVT share, placed cell count, and the bench's enqueue and dequeue latency |
+| `make targets` | starting utilization at the floorplan, utilization after routing, SLVT share, placed cell count (spare cells counted apart), and the bench's enqueue and dequeue latency |
 | `make loop-slack` | setup (SS) and hold (FF) through each of the eight next-pointer macros on the sign-off's parasitics; a macro with no path fails |
-| `make scan-shift` | traces the 16 chains of the routed netlist and shifts a random pattern through all of them in simulation |
+| `make scan-shift` | traces the 16 chains of the routed netlist and shifts a random pattern through all of them in simulation; names every flop off the chains (spare flops by the spare list, reset synchronizers) and fails on any other |
 | `make four-state` | runs the RTL and both netlists from an all-X start through both resets and holds every valid and ready known afterwards |
-| `make views` | writes the hand-off views into build/handoff and checks them: each timing model against the sign-off's port paths, read back at a generated top, the LEF abstract against the routed database, and the fixed dates of the GDS and the SPEF |
-| `make clocks` | insertion delay of both clocks at SS, TT and FF, their skew at the crossing registers and the spread at the port registers |
+| `make views` | writes the hand-off views into build/handoff and checks them: each timing model against the sign-off's port paths, read back at a generated top, the LEF abstract against the routed database, the fixed dates of the GDS and the SPEF, and the spare list of release 2.1 against the database |
+| `make clocks` | insertion delay of both clocks at SS, TT and FF, their skew at the crossing registers and the spread at the port registers; fails when the `axi_clk` window is narrower than the release's row in the integration notes |
 
 Each was seen to fail on a doctored input (a swapped chain link, a cut reset, a widened core, a
 cut SPEF, a macro timing arc disabled, a moved pin, a loosened model, a clock that reaches no
 register, a GDS or a SPEF with the time of writing, a missing file, and release 1.0's layout
-timed at 0.909 ns for the loop's forwarded paths). `make model` runs the protocol models, outside CI.
+timed at 0.909 ns for the loop's forwarded paths, spare lists with a row moved, dropped or on
+another tie net, and a clocks summary with its lag doctored to 70 ps). `make model` runs the protocol models, outside CI.
 
-`make handoff RUN=NAME` builds and checks the views of releases 1.1 and 2.0 after a sign-off and
-adds to each a manifest with each file's SHA-256, the release, the commit and the run, and the
-views of release 2.0 must have release 1.1's abstract and pin order; `make handoff-1.0 RUN=NAME`
+`make handoff RUN=NAME` builds and checks the views of releases 1.1, 2.0 and 2.1 after a sign-off
+and adds to each a manifest with each file's SHA-256, the release, the commit and the run; the
+views of release 2.0 must have release 1.1's abstract and pin order, and those of release 2.1
+release 2.0's; `make handoff-1.0 RUN=NAME`
 does the same for release 1.0. The integration notes (doc/integration.rst, Views) list the
-files, which are not kept in the repository. `make release RUN=NAME` runs the three sign-offs
+files, which are not kept in the repository. `make release RUN=NAME` runs the four sign-offs
 with their release bars, comparing the figures with runs/signoff.csv instead of recording them,
 and then `make handoff`.
 
