@@ -59,3 +59,31 @@ $(SPARES)/pictures/spares_block.png $(SPARES)/pictures/spares_group.png &: $(SPA
 	  || { tail -20 $(@D)/picture.log; rm -f $(@D)/spares_*.png; exit 1; }
 
 spares-pictures: $(SPARES)/pictures/spares_block.png $(SPARES)/pictures/spares_group.png
+
+# A trial metal-only change with the spares: ID 0x514D0002 becomes 0x514D0003 in a copy of the
+# patched sources and bench and in a copy of release 2.1's database, which the sign-off then
+# holds to release 2.1's base layers, proves against that copy and simulates at gate level.
+REVISION = $(SPARES)/revision
+REVISION_CONFIG = signoff/queue_manager_revision.toml
+
+$(REVISION)/src/design.json: $(ECO1_SRC)/design.json design.json scripts/eco_design.py
+	rm -rf $(REVISION)/src
+	mkdir -p $(REVISION)/src
+	cp -r $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $(REVISION)/src/
+	sed -i "s/32'h514D_0002/32'h514D_0003/" $(REVISION)/src/rtl/qm_pkg.sv $(REVISION)/src/tb/qm_tb_pkg.sv
+	grep -q "ID_VALUE = 32'h514D_0003" $(REVISION)/src/rtl/qm_pkg.sv
+	grep -q "ID_VALUE = 32'h514D_0003" $(REVISION)/src/tb/qm_tb_pkg.sv
+	python3 scripts/eco_design.py --design design.json --prefix $(REVISION)/src --out $@ \
+	  --period-ns $(G1100_PERIOD_NS) --sdc $(G1100_CONSTRAINTS)/func.sdc
+
+$(REVISION)/final/queue_manager.odb: $(SPARES)/final/queue_manager.odb eco/revision.tcl flow/setup.tcl flow/corners.tcl
+	mkdir -p $(REVISION)/final
+	$(FLOW_ENV) BUILD=$(SPARES) SDC=$(G1100_CONSTRAINTS)/func.sdc LAYOUT_SETTINGS=$(G1100_SETTINGS) SPARES=$(SPARES) \
+	  REVISION=$(REVISION) $(PNR) eco/revision.tcl > $(REVISION)/revision.log 2>&1 \
+	  || { tail -20 $(REVISION)/revision.log; rm -f $@; exit 1; }
+
+$(REVISION)/final/queue_manager.def: $(REVISION)/final/queue_manager.odb
+
+.PHONY: spares-revision
+spares-revision: $(REVISION)/final/queue_manager.def $(REVISION)/src/design.json
+	signoff run $(REVISION_CONFIG) -D build=$(BUILD) --only size,bench,gatesim,frozen,placement,goals,rtl,slack -j $(THREADS) --out $(REVISION)/signoff
