@@ -188,6 +188,9 @@ bit that changes goes on the data input of that bit's hold mux in front of ``u_r
 with the decode of address 0x000 on its other input (*Plan*, Spare cells). The stage reports the
 decode net, each bit's mux and data net and the nearest group (``build/spares/change/groups.txt``),
 and the change is tested with an ``ID`` read whose ``axi_rready`` is held low for several cycles.
+``make spares-revision`` makes such a change as a worked example (0x514D0003 on bit 0, with
+``eco/revision.tcl``) on a copy of the database and signs off its base layers, function and
+timing with ``signoff/queue_manager_revision.toml``.
 
 Pins
 ----

@@ -99,6 +99,17 @@ The way there:
 - The four-state check of the first ``make spares-checks`` looked for a synthesized netlist in
   the spares build, which has none; it now reads the grade's.
 
+The new parts of the own checks were seen to fail on doctored inputs, on the database of the
+first stage (38 groups, the same scripts)::
+
+    FAIL  spare cells: ... 1 missing from the final DEF (spare_g00_flop_9), 1 with another master there (spare_g00_inv_1)
+    hand-off: spare list: spare_g12_xor_0 is listed at (204.930, 56.430) MX, the final DEF places it at (204.714, 56.430) MX
+    hand-off: spare list: spare_g03_nand_1 A is on spare_g03_tie_lo, not on spare_g04_tie_lo
+    hand-off: spare list: spare_g20_mux_0 is new in the final DEF but not listed
+    hand-off: spare list: spare_g00_inv_0 Y drives spare_g00_tie_lo          (a doctored DEF)
+    off the chains: 75 spare flops (from the spare list), 6 reset synchronizer flops, 1 other flops   (a spare flop's row removed)
+    FAIL  axi_clk window of release 2.0: lead 63.8 ps and lag 70.0 ps measured; the integration notes give the top 63 and 96
+
 Not run: a trial metal-only change that uses the spares (for example a new ``ID`` revision),
 hold of a change at a top, and ATPG. The smallest set of nets that the router must move was not
 searched.

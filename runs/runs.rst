@@ -221,7 +221,7 @@ run are also written to ``signoff.csv`` by its ``--record`` option.
      - 8,342; 8,343; 8,388
      - `r18 <r18_release.rst>`_
    * - r19
-     - this record's commit
+     - ec56316
      - release 2.1, spare cells on release 2.0's routed database, SIGNOFF PASS
      - 48,757 / 54,685 and 1,020 spares
      - +7.1 (window in the constraints)
@@ -231,3 +231,14 @@ run are also written to ``signoff.csv`` by its ``--record`` option.
      - 0
      - 8,505
      - `r19 <r19_spares.rst>`_
+   * - r21
+     - trial on ec56316's database
+     - a new ``ID`` on spares, metal only; 8 sign-off checks passed (partial run)
+     - 48,757 / 54,685 and 1,020 spares
+     - +7.1 (window in the constraints)
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 8,505
+     - `r21 <r21_revision_trial.rst>`_

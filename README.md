@@ -70,7 +70,7 @@ its tie net, is [runs/r19_spare_group.png](runs/r19_spare_group.png).
 |---|---|---|
 | spare cells | a set for metal-only changes, about 1% of the function's cells | 1,020 cells (969 spares, 51 ties) in 51 groups, 2.1% of the 48,757 synthesized cells; counted apart from the placed cells |
 | reach | short wires at 1.1 GHz | every register within 28.65 um of a group (half within 11.2 um), and within the distance its setup slack pays for, down to 15 um; 225 registers with less than 88 ps are listed |
-| `ID[15:0]` on metal | changeable | one XOR per changed bit on the hold mux of `u_regs.r_data_q`, with the decode of address 0x000 (`_019670_`); 4 XOR2 and 4 XNOR2 in the groups beside the read data |
+| `ID[15:0]` on metal | changeable | one XOR per changed bit on the hold mux of `u_regs.r_data_q`, with the decode of address 0x000 (`_019670_`); 4 XOR2 and 4 XNOR2 in the groups beside the read data. Trial (r21, `make spares-revision`): 0x514D0003 with one spare XOR and 4 nets, base layers unchanged, proved against the RTL, 24 gate-level runs passed |
 | release 2.0 kept | no cell moved, removed or resized; ports, pins, pin order, outline | frozen passed; cells_added 1,020, cells_moved, removed, resized 0; abstract and pin order equal to release 2.0's (views check) |
 | nets routed again | no more than the new nets need | 132: the 51 tie nets and 81 nets of release 2.0 moved to reach the spares' pins (open item below) |
 | setup at SS, hold at FF | 0.909 ns, uncertainty 30 and 8 ps, with the window | +7.1 ps (func), +2.7 ps (func), +11.8 ps (shift); paths within one clock as in release 2.0 (+45.1, +12.1) |
@@ -81,7 +81,8 @@ its tie net, is [runs/r19_spare_group.png](runs/r19_spare_group.png).
 | static IR drop | 3% per rail | 2.01% VDD, 2.57% VSS |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks, frozen and goals among them; six own checks passed |
 
-Every figure in the table comes from run r19 ([runs/r19_spares.rst](runs/r19_spares.rst)). What
+Every figure in the table comes from run r19 ([runs/r19_spares.rst](runs/r19_spares.rst)), but
+the trial change of run r21 ([runs/r21_revision_trial.rst](runs/r21_revision_trial.rst)). What
 the top must change (nothing at the pins; the new views and the spare list) and how a
 metal-only change uses the spare list are in the integration notes (doc/integration.rst,
 Release 2.1).
@@ -288,8 +289,9 @@ What stays open for release 2.1:
 - The router moved 81 nets of release 2.0 by a few segments to reach the spares' pins, so the
   sign-off counts 132 nets routed again for 51 new ones. With every other net held in place it
   found no access to 7 spare pins, and the smallest set of nets that must move was not searched.
-- No metal-only change has been made with the spares, not even a trial of a new `ID` revision.
-  The recipe rests on the stage's report of the decode net and the hold muxes.
+- The one metal-only change made with the spares is the trial of r21 (a new `ID`), signed off
+  only in part (size, bench, gate-level simulation, frozen, placement, goals, rtl, slack), with
+  no DRC, LVS or GDS of the change, and no read of `ID` with `axi_rready` held low.
 - 225 registers have less than 88 ps of setup at SS and take a spare gate only from a group
   within 15 um, or with a faster cell; the stage lists them.
 - The spare flops are not scan flops, so a change that uses one adds a flop that ATPG can
@@ -365,7 +367,8 @@ GDS and proves the changed netlist against the patched RTL, all in build/eco1. T
 own constraints and settings: `make 1100mhz-place`, `make 1100mhz-final`, and any other target
 of the flow with the prefix `1100mhz-`. `make spares` adds the spare cells of release 2.1 to the
 grade's routed database in build/spares and writes its GDS and spare list, and the own checks
-and views of release 2.1 run there with the prefix `spares-`.
+and views of release 2.1 run there with the prefix `spares-`. `make spares-revision` makes the
+trial metal-only change of a new `ID` on a copy of it and runs part of the sign-off on it.
 
 `make ci` is the test command that CI runs: the reference model's tests, the lock, design,
 bench, coverage and mutant checks of the sign-off on the patched RTL and bench of release 1.1,
