@@ -242,3 +242,14 @@ run are also written to ``signoff.csv`` by its ``--record`` option.
      - 0
      - 8,505
      - `r21 <r21_revision_trial.rst>`_
+   * - r20
+     - 4610843
+     - release 2.1 (and 1.0, 1.1, 2.0 rebuilt), SIGNOFF PASS for all four
+     - as r10, r12, r17 and r19
+     - +124.0; +123.7; +45.1; +7.1
+     - 0
+     - +12.3; +12.3; +11.7; +2.7
+     - 0
+     - 0
+     - 8,342; 8,343; 8,388; 8,505
+     - `r20 <r20_release.rst>`_

@@ -81,6 +81,14 @@ its tie net, is [runs/r19_spare_group.png](runs/r19_spare_group.png).
 | static IR drop | 3% per rail | 2.01% VDD, 2.57% VSS |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks, frozen and goals among them; six own checks passed |
 
+Release 2.1 is commit 4610843, run r20 ([runs/r20_release.rst](runs/r20_release.rst)). `make
+release RUN=r20` from a fresh clone beside the project's checkout ended in SIGNOFF PASS for all
+four configurations under the release bars (29, 30, 30 and 30 checks, each record check against
+r10, r12, r17 and r19), all six own checks passed on each database, with the `axi_clk` window
+of each release checked against the integration notes, and the views of releases 1.1, 2.0 and
+2.1 were built and checked with manifests that name the release, r20 and 4610843. Releases 1.0,
+1.1 and 2.0 rebuilt file for file as in r18, and release 2.1 as in r19.
+
 Every figure in the table comes from run r19 ([runs/r19_spares.rst](runs/r19_spares.rst)), but
 the trial change of run r21 ([runs/r21_revision_trial.rst](runs/r21_revision_trial.rst)). What
 the top must change (nothing at the pins; the new views and the spare list) and how a
