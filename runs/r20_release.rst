@@ -49,3 +49,7 @@ Each record check passed 17 of 17 against its recorded run (r10, r12, r17 and r1
 
 Not run in r20: the trial change of ``ID`` (``make spares-revision``, run r21), which is not part
 of a release.
+
+``.ci/run`` in a fresh clone of e41240c (the release commit with the trial change and the
+documents after it) with an empty HOME passed 10 of 10 steps in 647 s, the lock and design
+checks of release 2.1's configuration among them (12 s).
