@@ -466,9 +466,9 @@ from the first cycle after the release.
 
 Initialisation writes every word of the macros, 2,048 words deep, refills the bypass FIFOs and
 clears the active map, and most of its time is the sweep of the macros. An init command
-(``CONTROL.INIT``) on an idle block lowers the readies 4 cycles after the write is accepted and
-opens the ports again 2,343 cycles after it. With traffic in flight the command first waits for
-every response, answer and event to be taken and for every outstanding cell to be freed.
+(``CONTROL.INIT``) on an idle block accepts requests up to cycle 4 after the write's acceptance
+cycle and again from cycle 2,343 (``BYPASS_DEPTH`` 32). With traffic in flight the command first
+waits for every response, answer and event to be taken and for every outstanding cell to be freed.
 
 ``axi_rst_n`` lowers the AXI readies and valids as soon as it falls. The first AXI transfer is
 accepted within 8 ``axi_clk`` cycles after it rises. A register reset returns the settings to

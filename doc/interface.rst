@@ -214,11 +214,11 @@ Every bank holds 4,096 cells, of which 512 are pre-allocated and 3,584 free afte
 Enqueue
 -------
 
-Every accepted enqueue gets exactly one response, in request order. The response carries the
-cell's buffer write address and ``enq_addr_drop`` = 0 when the cell is admitted, and cell 0 with
-``enq_addr_drop`` = 1 when it is dropped. Without back-pressure the response is valid at most 4
-cycles after acceptance. A dropped enqueue takes no cell, leaves the queue, its enqueue turn and its
-occupancy unchanged, and sends no event.
+Every accepted enqueue gets exactly one response, in request order. The response carries the cell's
+buffer write address and ``enq_addr_drop`` = 0 when the cell is admitted, and cell 0 with
+``enq_addr_drop`` = 1 when it is dropped. Without back-pressure, and with no earlier response still
+waiting, the response is valid at most 4 cycles after acceptance. A dropped enqueue takes no cell,
+leaves the queue, its enqueue turn and its occupancy unchanged, and sends no event.
 
 Drops follow early packet discard. Each queue has a packet state. F is the number of free cells
 of the bank of the queue's enqueue turn, P the number of queues in OPEN or TRUNC, and R the
@@ -287,7 +287,8 @@ Dequeue
 Every accepted dequeue gets exactly one answer, in request order. An answer for a cell carries the
 cell address, the end-of-packet flag, valid bytes and tag that the cell's enqueue gave, and the
 mark. An answer for an empty queue has ``deq_desc_empty`` = 1 and every other field 0. Without
-back-pressure the answer is valid at most 7 cycles after acceptance.
+back-pressure, and with no earlier answer or response still waiting, the answer is valid at most 7
+cycles after acceptance.
 
 A dequeue accepted in cycle d counts the admitted enqueues of its queue that were accepted in cycle
 d - 2 or earlier. An enqueue accepted in d - 1 or later is not seen by it, and the dequeue is
@@ -313,6 +314,7 @@ the last event of each queue tells whether it holds cells.
 
 At most one event from each pipeline is produced in a cycle. When there are two, slot 0 holds the
 dequeue's and slot 1 the enqueue's, and they are for different queues. A lone event is in slot 0.
+The empty events of initialisation can fill both slots of a transfer, for two different queues.
 Events leave in the order they were produced. A dequeue accepted after the non-empty event of a
 queue was taken finds the cell that raised it, unless an earlier dequeue took that cell.
 
@@ -372,7 +374,9 @@ Order where requests meet
      - The read returns the value before the write.
    * - counter update and AXI read
      - The read returns a value captured at most 4 ``clk`` cycles before the read data is sent.
-       No increment is lost between two reads unless a clear edge lies between them.
+       No increment is lost between two reads unless a clear edge lies between them. This holds
+       for every core value. ``FREE_COUNT[b]`` counts a free from cycle 2 after its acceptance,
+       and a cell taken by an enqueue leaves it from cycle 4 after the enqueue's acceptance.
    * - ``CONTROL.CLEAR`` and a counted event
      - The clear acts at one ``clk`` edge, the clear edge (see Clearing the statistics). An event
        counted at the clear edge itself, that is in the cycle that ends with it, is discarded with
@@ -401,7 +405,7 @@ Order where requests meet
        answered OKAY as usual.
    * - ``CONTROL.CLEAR`` and a register reset
      - No write is accepted while ``axi_rst_n`` is low or in the cycles after its release before
-       the first transfer (see Resets). A CLEAR accepted on both write channels before
+       the first transfer (see Resets). A CLEAR or INIT accepted on both write channels before
        ``axi_rst_n`` fell takes effect. Its response is lost if it had not been taken. A CLEAR in
        the first write accepted after the release acts as in any other cycle.
 
@@ -446,8 +450,9 @@ non-empty dequeue or by a free-list refill. On a fatal error the block sets ``ST
 ``ECC_UNCORRECTABLE`` and ``ECC_LAST``, and lowers ``enq_ready``, ``deq_ready`` and
 ``free_ready`` until an init command. The dequeue that found the error and every dequeue accepted
 after it are answered empty and change no state, so no cell is answered twice. Dequeues accepted
-before it and every accepted enqueue complete normally. The init command then drains and recovers
-as above, with ``free_`` open during its drain.
+before it and every accepted enqueue complete normally. A fatal error found by a refill read turns
+no dequeue empty, and every dequeue accepted before ``deq_ready`` falls completes normally. The
+init command then drains and recovers as above, with ``free_`` open during its drain.
 
 An injection armed in ``ECC_INJECT`` flips codeword bit 0 (bits 0 and 1 with ``TWO_BIT``) of the
 next descriptor write (``KIND`` = 0) or free-list push (``KIND`` = 1) and then disarms. A dequeue
@@ -456,15 +461,15 @@ answered empty reads nothing, so it never counts an error.
 Registers
 ---------
 
-The registers are 32 bits wide at 12-bit byte addresses. An address whose bits 1:0 are not 00 is
-unmapped. A mapped address answers OKAY, an unmapped one SLVERR with read data 0. Writes to read-only registers and
-to reserved bits are ignored, and reserved bits read 0. Write strobes select the bytes written.
-The interface takes one write and one read at a time. Settings are reset by ``axi_rst_n`` only.
-The statistics are ``DROP_COUNT``, ``TRUNC_COUNT``, ``EMPTY_DEQ_COUNT``, ``ECC_CORRECTED`` and
-``ECC_UNCORRECTABLE``, which are 32-bit counters that wrap, and ``ECC_LAST``. They are cleared by
-a core reset, by initialisation and by ``CONTROL.CLEAR``. ``FREE_COUNT`` is not a statistic.
-``ID[31:16]`` reads 0x514D and ``ID[15:0]`` holds the revision. Revision 1 is release 1.0, and
-``CONTROL.CLEAR`` exists from revision 2 on.
+The registers are 32 bits wide at 12-bit byte addresses. An address that the table does not list, or
+whose bits 1:0 are not 00, is unmapped. A mapped address answers OKAY, an unmapped one SLVERR with
+read data 0. Writes to read-only registers and to reserved bits are ignored, and reserved bits read
+0. Write strobes select the bytes written. The interface takes one write and one read at a time.
+Settings are reset by ``axi_rst_n`` only. The statistics are ``DROP_COUNT``, ``TRUNC_COUNT``,
+``EMPTY_DEQ_COUNT``, ``ECC_CORRECTED`` and ``ECC_UNCORRECTABLE``, which are 32-bit counters that
+wrap, and ``ECC_LAST``. They are cleared by a core reset, by initialisation and by
+``CONTROL.CLEAR``. ``FREE_COUNT`` is not a statistic. ``ID[31:16]`` reads 0x514D and ``ID[15:0]``
+holds the revision. Revision 1 is release 1.0, and ``CONTROL.CLEAR`` exists from revision 2 on.
 
 .. list-table::
    :header-rows: 1
@@ -488,7 +493,7 @@ a core reset, by initialisation and by ``CONTROL.CLEAR``. ``FREE_COUNT`` is not 
      - STATUS
      - RO
      - bit 0 INIT_BUSY, bit 1 READY (ports open), bit 2 FATAL. While the core is in reset it reads
-       INIT_BUSY = 1 and READY = 0.
+       INIT_BUSY = 1 and READY = 0. READY is 0 while FATAL is 1.
    * - 0x00C
      - FATAL_INFO
      - RO
@@ -513,6 +518,8 @@ a core reset, by initialisation and by ``CONTROL.CLEAR``. ``FREE_COUNT`` is not 
      - RW
      - bit 0 ARM (writing 1 arms, reads 1 while armed), bit 1 TWO_BIT, bit 2 KIND (0 descriptor
        write, 1 free-list push). TWO_BIT and KIND are taken when the write arms.
+       TWO_BIT and KIND read the value last written. A core reset disarms an injection, and a
+       register reset or an init command leaves an armed one armed.
    * - 0x020
      - ADMIT_RESERVE
      - RW
@@ -557,10 +564,11 @@ register interface and its settings are untouched, AXI transfers continue, and r
 values return their reset values during the reset.
 
 A register reset alone (``axi_rst_n``) returns the settings to their defaults and leaves traffic
-running. Requests accepted after it use the defaults. An AXI transfer that was not complete gets no
-response, since the register master is reset with the interface, and an injection not yet armed
-in the core is lost. The first AXI transfer is accepted within 8 ``axi_clk`` cycles after
-``axi_rst_n`` rises.
+running. The settings return to their defaults at the third rising edge of ``axi_clk`` after
+``axi_rst_n`` falls. Requests accepted at that edge or later use the defaults, and earlier ones may
+use either value. An AXI transfer that was not complete gets no response, since the register master
+is reset with the interface, and an injection not yet armed in the core is lost. The first AXI
+transfer is accepted within 8 ``axi_clk`` cycles after ``axi_rst_n`` rises.
 
 Integration requirements
 ------------------------
