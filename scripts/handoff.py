@@ -33,10 +33,11 @@ SHOWN_FAULTS = 5
 
 # a model agrees with the sign-off to 1 ps; past that, the gap needs one of the causes below
 TOLERANCE_PS = 1.0
-# The layout tool's timer reads some cells apart from the sign-off's at the same slew and load (up
-# to 7 ps on one path of run r09, on identical parasitics). On release 2.0 one AO32x1 arc at
-# 0.49 fF, below its tables' first load, read 14.7 ps against 24.8 at SS, with the same files in
-# both timers. A larger gap points at a setting that differs.
+# The layout tool's timer, which writes the models, reads some cells apart from the sign-off's at
+# the same slew and load. A model that this leaves tighter than the sign-off, by up to this bound,
+# is accepted; one that it leaves looser by more than the tolerance is a fault. The bound covers an
+# AO32x1 arc at 0.49 fF on the hold path at deq_evt_ready (SS), which the layout tool reads 10.1 ps
+# faster than the sign-off's timer (run r17).
 TIMER_GAP_PS = 12.0
 # The model writer times two inputs of the gate in front of this register faster than the timer
 # of the same session does (an OA331 on run r09, whose fall from one input it puts at 33 ps
@@ -661,7 +662,7 @@ def compare_model(args, mode, corner):
             causes.append(f"hidden: its worst path ends at {end}, whose worst starts at {recorded[1]}")
         elif signed is None:
             causes.append("fault: the sign-off records no path from this port")
-        elif (recorded and instance(recorded[1]) == instance(start) and abs(slack - signed[0]) <= TIMER_GAP_PS
+        elif (recorded and instance(recorded[1]) == instance(start) and -TIMER_GAP_PS <= slack - signed[0] < 0
               and abs(sum(unexplained.values())) <= TOLERANCE_PS < abs(sum(unexplained.values()) + slack - signed[0])):
             causes.append(f"timer: the layout tool reads the path {slack - signed[0]:+.1f} ps from the sign-off")
         else:

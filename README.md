@@ -280,9 +280,11 @@ What stays open for release 2.0:
   `enq_addr_ready` is 5.4 ps (SS) and 4.6 ps (FF) tighter than the block's worst path. With
   `scan_en` held at 1, the layout tool's model writer times this port's paths into two head
   registers of the enqueue response FIFO up to 10 ps slower than its own timer, so the arc ends
-  there (safe side). Which arc inside the writer grows was not found. The bound of the check on
-  the gap between the two timers was raised from 10 to 12 ps for one AO32x1 arc at 0.49 fF that
-  the layout tool reads 10.1 ps faster than the sign-off's timer (run r17).
+  there (safe side). Which arc inside the writer grows was not found. Where the layout tool's
+  timer, which writes the models, reads a port path apart from the sign-off's, the check accepts
+  a model that this leaves tighter than the sign-off by up to 12 ps and fails one that it leaves
+  looser by more than 1 ps. The bound covers one AO32x1 arc at 0.49 fF on the hold path at
+  `deq_evt_ready`, which the layout tool reads 10.1 ps faster than the sign-off's timer (run r17).
 - The crossing window of releases 1.0 to 2.0 is met by repair in the flow, and their sign-off
   constraints do not hold it. `make clocks` fails a build whose measured window is narrower
   than its release's row in the integration notes (Clocks), and release 2.1 carries its window
