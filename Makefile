@@ -16,6 +16,7 @@ include flow/handoff.mk
 include eco/eco1.mk
 include flow/grades/1100mhz.mk
 include eco/spares.mk
+include eco/empty_count.mk
 
 .PHONY: all lint bench model reference signoff-ci signoff-early signoff ci clean
 
@@ -39,17 +40,19 @@ signoff-early: $(BUILD)/place/queue_manager.def
 # Release 1.0 rebuilt to GDS, every check of the sign-off command in both modes with its figures
 # recorded in runs/, then the project's own checks, which read the sign-off's parasitics; then
 # the same for release 1.1, the change on 1.0's routed database, for release 2.0, the 1.1 GHz
-# grade, and for release 2.1, the grade with spare cells. A release takes SIGNOFF_FLAGS=--release,
-# which compares the figures with runs/ instead.
+# grade, for release 2.1, the grade with spare cells, and for release 2.2, the empty-dequeue count
+# mended on those spares. A release takes SIGNOFF_FLAGS=--release, which compares the figures with
+# runs/ instead.
 SIGNOFF_FLAGS ?= --record
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-2.2
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
 	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
 	$(MAKE) --no-print-directory signoff-2.0 || status=1; \
 	$(MAKE) --no-print-directory signoff-2.1 || status=1; \
+	$(MAKE) --no-print-directory signoff-2.2 || status=1; \
 	exit $$status
 
 signoff-1.0: final
@@ -81,9 +84,16 @@ signoff-2.1:
 	$(MAKE) --no-print-directory spares-pictures || status=1; \
 	exit $$status
 
-# a release: the sign-off's release bars for all four, every own check, and the hand-off views
-# of releases 1.1, 2.0 and 2.1 with their manifests, which name the run
-.PHONY: release handoff handoff-1.0 handoff-1.1 handoff-2.0 handoff-2.1
+signoff-2.2:
+	@status=0; \
+	$(MAKE) --no-print-directory empty-count-signoff || status=1; \
+	$(MAKE) --no-print-directory empty-count-checks || status=1; \
+	$(MAKE) --no-print-directory empty-count-pictures || status=1; \
+	exit $$status
+
+# a release: the sign-off's release bars for all five, every own check, and the hand-off views
+# of releases 1.1, 2.0, 2.1 and 2.2 with their manifests, which name the run
+.PHONY: release handoff handoff-1.0 handoff-1.1 handoff-2.0 handoff-2.1 handoff-2.2
 release:
 	$(if $(RUN),,$(error name the run, as in RUN=r13))
 	@status=0; \
@@ -96,6 +106,7 @@ handoff:
 	$(MAKE) --no-print-directory handoff-1.1 RUN=$(RUN) || status=1; \
 	$(MAKE) --no-print-directory handoff-2.0 RUN=$(RUN) || status=1; \
 	$(MAKE) --no-print-directory handoff-2.1 RUN=$(RUN) || status=1; \
+	$(MAKE) --no-print-directory handoff-2.2 RUN=$(RUN) || status=1; \
 	exit $$status
 
 handoff-1.1: eco1-handoff
@@ -103,6 +114,8 @@ handoff-1.1: eco1-handoff
 handoff-2.0: 1100mhz-handoff
 
 handoff-2.1: spares-handoff
+
+handoff-2.2: empty-count-handoff
 
 handoff-1.0:
 	$(MAKE) --no-print-directory block-handoff RELEASE=1.0
@@ -121,9 +134,10 @@ echo "$(1): $$passed passed, $$(echo $$failed | wc -w) failed"; \
 test -z "$$failed"
 endef
 
-# release 1.1's bench in its place, release 1.0's layout through placement, the grade's bench
-# at 0.909 ns with its layout through placement, and the configuration of release 2.1
-CI_STEPS = tools reference eco1-signoff-ci place equiv-place signoff-early check_floorplan \
+# the bench of release 2.2, the newest, with coverage and mutants, release 1.0's layout through
+# placement, the grade's bench at 0.909 ns with its layout through placement, and the
+# configuration of release 2.1
+CI_STEPS = tools reference empty-count-signoff-ci place equiv-place signoff-early check_floorplan \
   1100mhz-signoff-ci 1100mhz-place spares-signoff-ci
 
 ci:
@@ -147,7 +161,8 @@ targets: $(BUILD)/final/queue_manager.def
 
 scan-shift:
 	python3 scripts/scan_shift.py --netlist $(BUILD)/final/queue_manager.v --cells $(KIT_CELL_MODELS) \
-	  --models $(CELL_MODELS) --simulator '$(SIM_RUN)' --out $(BUILD)/scan-shift $(if $(SPARE_LIST),--spares $(SPARE_LIST))
+	  --models $(CELL_MODELS) --simulator '$(SIM_RUN)' --out $(BUILD)/scan-shift $(if $(SPARE_LIST),--spares $(SPARE_LIST)) \
+	  $(if $(TAKEN_SPARES),--taken $(TAKEN_SPARES))
 
 RESET_X_BENCH ?= tb/reset_x/reset_x_tb.sv
 

@@ -328,8 +328,8 @@ uncertainty of 30 ps for setup and 8 ps for hold. The edges meet in scan shift a
 functional mode, so the same hold limits apply there.
 
 Each release gives the top the window below. ``make clocks`` measures the window of a build on
-the sign-off's parasitics and fails when it is narrower than its release's row, and release 2.1
-carries its window in the sign-off's constraints as well.
+the sign-off's parasitics and fails when it is narrower than its release's row, and releases 2.1
+and 2.2 carry their window in the sign-off's constraints as well.
 
 .. list-table:: Window for ``axi_clk`` at the pins
    :header-rows: 1
@@ -348,6 +348,9 @@ carries its window in the sign-off's constraints as well.
      - 63
      - 96
    * - 2.1
+     - 60
+     - 80
+   * - 2.2
      - 60
      - 80
 

@@ -219,6 +219,16 @@ D4. Enqueues that commit in d+2 or later are not counted. Their descriptor write
 posted when the bank is read, so counting them would return a stale word. An empty dequeue
 enables no macro and writes nothing.
 
+The forwarded count can hold pops that never happen, those of the dequeue that finds a fatal
+word in D4 and of every dequeue behind it, which the stop answers empty. A dequeue whose test
+finds its queue empty only on such pops is answered empty because of the error and must not
+count in ``EMPTY_DEQ_COUNT``. From release 2.2 a flag goes with the forwarded count. The
+dequeue in D4 sets it when its own pop does not happen (a fatal word, or a non-empty dequeue
+after the stop) or when its count already holds such a pop, and passes it to the dequeue of the
+same queue in D3 directly and to the one in D2 through a register one stage later, as the mark
+state goes. ``EMPTY_DEQ_COUNT`` counts a dequeue that found its queue empty only with the flag
+clear. Releases 1.0 to 2.1 have no flag and count such dequeues.
+
 The emptiness result settles too late in D2 to steer a macro, so the read flag is raised on a
 prediction made in D1. The dequeue looks up its queue's bit in the active map, which shows the
 commits up to d-1 at that point, and adds the commits of cycles d and d+1 (``maybe_nonempty``).

@@ -8,6 +8,10 @@ spares_inputs = $(G1100)/final/queue_manager.odb flow/setup.tcl flow/corners.tcl
   $(G1100_SETTINGS) $(G1100)/final/queue_manager.spef eco/spares.tcl
 $(eval $(call content_stamp,$(SPARES)/change,$(spares_inputs)))
 
+# the grade's extraction, made by its own build folder's rule
+$(G1100)/final/queue_manager.spef: $(G1100)/src/design.json FORCE
+	$(G1100_MAKE) $@
+
 $(SPARES)/final/queue_manager.odb: $(SPARES)/change/inputs.sha256
 	mkdir -p $(SPARES)/final
 	$(FLOW_ENV) BUILD=$(G1100) SDC=$(G1100_CONSTRAINTS)/func.sdc LAYOUT_SETTINGS=$(G1100_SETTINGS) SPARES=$(SPARES) \

@@ -12,7 +12,7 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF)/,queue_manager.gds queue_manager.lef queu
   $(foreach model,$(VIEW_MODELS),queue_manager_$(model).lib) \
   $(foreach corner,$(VIEW_CORNERS),queue_manager_$(corner).spef) \
   queue_manager_func.sdc queue_manager_shift.sdc loop_slack_SS.rpt loop_slack_FF.rpt \
-  $(if $(SPARE_LIST),spare_list.tsv))
+  $(if $(SPARE_LIST),spare_list.tsv) $(if $(TAKEN_SPARES),taken_spares.tsv))
 HANDOFF_TABLES = $(foreach model,$(VIEW_MODELS),$(addprefix $(VIEWS)/$(model)/,block.tsv signoff.tsv model.tsv))
 VIEW_SESSION = BUILD=$(BUILD) HANDOFF=$(HANDOFF) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)
 
@@ -66,6 +66,10 @@ $(HANDOFF)/spare_list.tsv: $(SPARE_LIST)
 	@mkdir -p $(@D)
 	cp $< $@
 
+$(HANDOFF)/taken_spares.tsv: $(TAKEN_SPARES)
+	@mkdir -p $(@D)
+	cp $< $@
+
 $(LOOP_SLACK_DIR)/loop_slack_SS.rpt $(LOOP_SLACK_DIR)/loop_slack_FF.rpt &: $(BUILD)/final/queue_manager.def
 	$(MAKE) --no-print-directory loop-slack
 
@@ -79,7 +83,7 @@ views: $(HANDOFF_VIEWS) $(HANDOFF_TABLES)
 	rm -f $(HANDOFF)/manifest.txt
 	python3 scripts/handoff.py check --handoff $(HANDOFF) --signoff $(SIGNOFF_DIR) --build $(BUILD) \
 	  --views $(VIEWS) --spef $(VIEW_SPEF) --gds-time $(GDS_TIME) $(if $(SAME_ABSTRACT),--same-abstract $(SAME_ABSTRACT)) \
-	  $(if $(SPARE_LIST),--spares $(SPARE_LIST) --spare-start $(SPARE_START))
+	  $(if $(SPARE_LIST),--spares $(SPARE_LIST) --spare-start $(SPARE_START)) $(if $(TAKEN_SPARES),--taken $(TAKEN_SPARES))
 
 block-handoff: views
 	python3 scripts/handoff.py manifest --handoff $(HANDOFF) --signoff $(SIGNOFF_DIR) --run '$(RUN)' --release $(RELEASE)

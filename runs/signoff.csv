@@ -44,6 +44,21 @@ queue_manager_eco1,setup_slack_ns,0.123739
 queue_manager_eco1,synth_cells,48034
 queue_manager_eco1,timed_endpoints,44030
 queue_manager_eco1,wire_length_um,594886
+queue_manager_empty_count,bench_dequeue_mcells_per_s,1098.9
+queue_manager_empty_count,bench_enqueue_mcells_per_s,1098.9
+queue_manager_empty_count,cell_area_um2,8504.7
+queue_manager_empty_count,core_area_um2,66395.2
+queue_manager_empty_count,die_area_um2,68673
+queue_manager_empty_count,excepted_endpoints,16
+queue_manager_empty_count,exceptions,6
+queue_manager_empty_count,hold_slack_ns,0.002483
+queue_manager_empty_count,max_delays_ns,0.909
+queue_manager_empty_count,period_ns,0.909
+queue_manager_empty_count,power_mw,129.767
+queue_manager_empty_count,setup_slack_ns,0.007459
+queue_manager_empty_count,synth_cells,55705
+queue_manager_empty_count,timed_endpoints,44038
+queue_manager_empty_count,wire_length_um,619181
 queue_manager_spares,bench_dequeue_mcells_per_s,1098.9
 queue_manager_spares,bench_enqueue_mcells_per_s,1098.9
 queue_manager_spares,cell_area_um2,8504.7

@@ -27,6 +27,7 @@ OBSTRUCTED_LAYERS = tuple(f"M{level}" for level in range(1, 8))
 SUPPLY_LAYER = "M9"
 
 SPARE_COLUMNS = ["instance", "cell", "x_um", "y_um", "orient", "group", "region", "tie_net"]
+TAKEN_COLUMNS = ["instance", "cell", "group"]
 # the spare list names orientations as the database does, the DEF as the DEF standard does
 ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270", "FN": "MY", "FS": "MX", "FW": "MXR90", "FE": "MYR90"}
 SHOWN_FAULTS = 5
@@ -300,14 +301,20 @@ def read_def_nets(path, instances):
     return nets
 
 
-def spare_faults(path, final, start, lef_dir):
-    """Faults of a spare list against the final DEF and the DEF that the spares were added to."""
+def table(path, columns):
     rows = read_rows(path)
-    if not rows or rows[0] != SPARE_COLUMNS:
-        raise Fault(f"{path}: the columns are not {' '.join(SPARE_COLUMNS)}")
-    if any(len(row) != len(SPARE_COLUMNS) for row in rows[1:]):
-        raise Fault(f"{path}: rows without {len(SPARE_COLUMNS)} columns")
-    rows = [dict(zip(SPARE_COLUMNS, row)) for row in rows[1:]]
+    if not rows or rows[0] != columns:
+        raise Fault(f"{path}: the columns are not {' '.join(columns)}")
+    if any(len(row) != len(columns) for row in rows[1:]):
+        raise Fault(f"{path}: rows without {len(columns)} columns")
+    return [dict(zip(columns, row)) for row in rows[1:]]
+
+
+def spare_faults(path, final, start, lef_dir, taken_path=None):
+    """Faults of a spare list, and of the list of spares that a change took, against the final DEF
+    and the DEF that the spares were added to."""
+    rows = table(path, SPARE_COLUMNS)
+    taken = table(taken_path, TAKEN_COLUMNS) if taken_path else []
     try:
         masters = check_targets.read_views(lef_dir)["masters"]
         design = check_targets.read_def(final)
@@ -322,9 +329,10 @@ def spare_faults(path, final, start, lef_dir):
     added = {name for name, (master, _) in components.items()
              if name not in before and masters.get(master, {}).get("class") not in physical}
     listed = [row["instance"] for row in rows]
-    faults += [f"{name} is listed twice" for name, count in collections.Counter(listed).items() if count > 1]
-    faults += [f"{name} is new in the final DEF but not listed" for name in sorted(added - set(listed))]
-    for name in listed:
+    taken_names = [row["instance"] for row in taken]
+    faults += [f"{name} is listed twice" for name, count in collections.Counter(listed + taken_names).items() if count > 1]
+    faults += [f"{name} is new in the final DEF but not listed" for name in sorted(added - set(listed) - set(taken_names))]
+    for name in listed + taken_names:
         if name not in components:
             faults.append(f"{name} is not in the final DEF")
         elif name in before:
@@ -332,6 +340,9 @@ def spare_faults(path, final, start, lef_dir):
 
     # master and placement
     scale = design["scale"]
+    for row in taken:
+        if row["instance"] in components and components[row["instance"]][0] != row["cell"]:
+            faults.append(f"{row['instance']} is a {components[row['instance']][0]} in the final DEF, listed as {row['cell']}")
     for row in rows:
         if row["instance"] not in components:
             continue
@@ -351,8 +362,13 @@ def spare_faults(path, final, start, lef_dir):
     def pin_direction(cell, pin):
         return masters.get(components.get(cell, (None, None))[0], {}).get("pins", {}).get(pin)
 
-    nets = read_def_nets(final, set(listed))
+    nets = read_def_nets(final, set(listed) | set(taken_names))
     connected = {member: net for net, members in nets.items() for member in members}
+    for row in taken:
+        if row["cell"] in masters and row["instance"] in components:
+            pins = masters[row["cell"]]["pins"]
+            if not any(connected.get((row["instance"], pin)) for pin, direction in pins.items() if direction == "OUTPUT"):
+                faults.append(f"{row['instance']} is listed as taken but drives no net")
     groups = collections.defaultdict(list)
     for row in rows:
         groups[row["group"]].append(row)
@@ -377,13 +393,19 @@ def spare_faults(path, final, start, lef_dir):
                 elif direction == "OUTPUT" and on is not None:
                     faults.append(f"{row['instance']} {pin} drives {on}")
 
-    # groups alike
-    compositions = {group: sorted(collections.Counter(row["cell"] for row in members).items())
+    # groups alike, with the spares that a change took
+    for row in taken:
+        if row["group"] not in groups:
+            faults.append(f"{row['instance']} is listed as taken from group {row['group']}, which the spare list lacks")
+        elif not row["instance"].startswith(f"spare_{row['group']}_"):
+            faults.append(f"{row['instance']} is listed as taken from group {row['group']}, not named after it")
+    compositions = {group: sorted(collections.Counter(row["cell"] for row in members + [row for row in taken
+                                                                                      if row["group"] == group]).items())
                     for group, members in groups.items()}
     usual = collections.Counter(map(tuple, compositions.values())).most_common(1)[0][0] if groups else ()
     for group, members in sorted(groups.items()):
         if tuple(compositions[group]) != usual:
-            have = collections.Counter(row["cell"] for row in members)
+            have = collections.Counter(row["cell"] for row in members + [row for row in taken if row["group"] == group])
             expected = dict(usual)
             differing = sorted(cell for cell in set(have) | set(expected) if have[cell] != expected.get(cell, 0))
             faults.append(f"group {group} holds {len(members)} cells, other than the others in {', '.join(differing[:3])}")
@@ -394,8 +416,9 @@ def spare_faults(path, final, start, lef_dir):
         strays = [row["instance"] for row in members if not row["instance"].startswith(f"spare_{group}_")]
         if strays:
             faults.append(f"group {group} holds {strays[:3]}, not named after it")
-    summary = (f"{len(rows)} cells in {len(groups)} groups of {len(rows) // max(len(groups), 1)}, the final DEF's new cells "
-               f"with their placement, each input on its group's tie net and no output connected")
+    summary = (f"{len(rows)} cells in {len(groups)} groups of {(len(rows) + len(taken)) // max(len(groups), 1)}"
+               f"{f' with {len(taken)} taken by a change' if taken else ''}, the final DEF's new cells with their "
+               f"placement, each input on its group's tie net and no output connected")
     return faults, summary
 
 
@@ -410,8 +433,11 @@ def check_spares(args, faults):
     listed = os.path.join(args.handoff, "spare_list.tsv")
     if sha256(listed) != sha256(args.spares):
         faults.append(f"spare list: not a copy of {args.spares}")
+    taken = os.path.join(args.handoff, "taken_spares.tsv") if args.taken else None
+    if taken and sha256(taken) != sha256(args.taken):
+        faults.append(f"spare list: taken_spares.tsv is not a copy of {args.taken}")
     found, summary = spare_faults(listed, os.path.join(args.build, "final", f"{DESIGN}.def"), args.spare_start,
-                                  check_targets.PLATFORM_LEF)
+                                  check_targets.PLATFORM_LEF, taken)
     lines, summary = report_spares(found, summary)
     faults += lines
     if not found:
@@ -419,7 +445,7 @@ def check_spares(args, faults):
 
 
 def spares(args):
-    found, summary = spare_faults(args.list, args.final, args.start, args.lef_dir)
+    found, summary = spare_faults(args.list, args.final, args.start, args.lef_dir, args.taken)
     lines, summary = report_spares(found, summary)
     if found:
         print("\n".join(f"hand-off: {line}" for line in lines), file=sys.stderr)
@@ -707,7 +733,7 @@ def check_models(args, faults):
 
 
 def check(args):
-    files = view_files() + (["spare_list.tsv"] if args.spares else [])
+    files = view_files() + (["spare_list.tsv"] if args.spares else []) + (["taken_spares.tsv"] if args.taken else [])
     missing = [name for name in files
                if not os.path.isfile(os.path.join(args.handoff, name)) or os.path.getsize(os.path.join(args.handoff, name)) == 0]
     if missing:
@@ -759,8 +785,7 @@ def manifest(args):
              "since the kit has one set of RC rules",
              ""]
     names = view_files() + ["model_check.txt"]
-    if os.path.isfile(os.path.join(args.handoff, "spare_list.tsv")):
-        names.append("spare_list.tsv")
+    names += [name for name in ("spare_list.tsv", "taken_spares.tsv") if os.path.isfile(os.path.join(args.handoff, name))]
     lines += [f"{sha256(os.path.join(args.handoff, name))}  {name}" for name in names]
     with open(os.path.join(args.handoff, "manifest.txt"), "w") as file:
         file.write("\n".join(lines) + "\n")
@@ -779,6 +804,7 @@ def main():
     sparing.add_argument("--list", required=True, help="spare list")
     sparing.add_argument("--def", dest="final", required=True, help="final DEF with the spares")
     sparing.add_argument("--start", required=True, help="DEF that the spares were added to")
+    sparing.add_argument("--taken", help="spares that a change took, with their group")
     sparing.add_argument("--lef-dir", default=check_targets.PLATFORM_LEF, help="the kit's LEF folder")
     for command in (checking, listing):
         command.add_argument("--handoff", required=True, help="folder of the views")
@@ -790,11 +816,14 @@ def main():
     checking.add_argument("--same-abstract", help="abstract of a release whose place at the top this one takes")
     checking.add_argument("--spares", help="spare list that the hand-off holds a copy of")
     checking.add_argument("--spare-start", help="DEF that the spares were added to")
+    checking.add_argument("--taken", help="spares that a change took, which the hand-off holds a copy of")
     listing.add_argument("--run", default="", help="name of the run")
     listing.add_argument("--release", required=True, help="release that the views belong to")
     args = parser.parse_args()
     if args.command == "check" and bool(args.spares) != bool(args.spare_start):
         parser.error("--spares and --spare-start go together")
+    if args.command == "check" and args.taken and not args.spares:
+        parser.error("--taken needs --spares")
     try:
         return {"context": write_context, "check": check, "manifest": manifest, "spares": spares}[args.command](args) or 0
     except Fault as fault:

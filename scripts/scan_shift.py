@@ -178,7 +178,7 @@ def plain(name):
     return name[1:] if name.startswith("\\") else name
 
 
-def off_chains(instances, models, found, spares):
+def off_chains(instances, models, found, spares, taken=frozenset()):
     """Flops on no chain by class, and the faults of the spare list against the netlist.
 
     A reset synchronizer is recognised as the scan stage does it: its first stages have
@@ -210,13 +210,15 @@ def off_chains(instances, models, found, spares):
         return False
 
     chained = {plain(name): chain["index"] for chain in found for name in chain["flops"] + chain["through"]}
-    classes = {"spare": [], "synchronizer": [], "other": []}
+    classes = {"spare": [], "taken": [], "synchronizer": [], "other": []}
     faults = []
     for master, name, connections in instances:
         if not flop(name) or plain(name) in chained:
             continue
         synchronizer = asynchronous(name) or fed_by_asynchronous(name)
-        if plain(name) in spares:
+        if plain(name) in taken:
+            classes["taken"].append(name)
+        elif plain(name) in spares:
             classes["spare"].append(name)
             if synchronizer:
                 faults.append(f"listed spare {plain(name)} is a reset synchronizer")
@@ -334,6 +336,7 @@ def main():
     parser.add_argument("--period", type=float, default=10.0, help="shift clock period in ns")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--spares", help="spare list; every flop on no chain must then be a spare or a reset synchronizer")
+    parser.add_argument("--taken", help="spares that a change took, which are listed off the chains as well")
     args = parser.parse_args()
 
     out = Path(args.out).resolve()
@@ -366,7 +369,8 @@ def main():
         cell_text = wrappers({master for master, _, _ in instances}, models)
         if args.spares:
             spares = read_spares(args.spares)
-            classes, spare_faults = off_chains(instances, models, found, spares)
+            taken = read_spares(args.taken) if args.taken else {}
+            classes, spare_faults = off_chains(instances, models, found, spares, taken)
     except ChainError as error:
         finish(True, str(error))
     total = sum(chain["length"] for chain in found)
@@ -376,6 +380,11 @@ def main():
     if args.spares:
         lines.append(f"off the chains: {len(classes['spare'])} spare flops (from the spare list), "
                      f"{len(classes['synchronizer'])} reset synchronizer flops, {len(classes['other'])} other flops")
+        if args.taken:
+            lines.append(f"off the chains: {len(classes['taken'])} flops that a change took from the spares "
+                         f"({args.taken}), invisible to scan tests")
+            for name in classes["taken"]:
+                lines.append(f"  taken: {name}")
         for name in classes["synchronizer"]:
             lines.append(f"  synchronizer: {name}")
         for name in classes["other"][:20]:
