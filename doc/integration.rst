@@ -192,6 +192,54 @@ and the change is tested with an ``ID`` read whose ``axi_rready`` is held low fo
 ``eco/revision.tcl``) on a copy of the database and signs off its base layers, function and
 timing with ``signoff/queue_manager_revision.toml``.
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with one change on the metal layers: ``EMPTY_DEQ_COUNT`` no longer
+counts a dequeue that a fatal error answered empty while its queue held cells (*Interface*,
+Registers). Releases 1.0 to 2.1 count such a dequeue when it follows a dequeue of the same queue
+by one or two cycles. The ports, pins, pin order, outline, constraints for the top, ``ID``
+(0x514D0002) and the place and master of every cell are release 2.1's. Eight spares of group
+g30 in the dequeue loop carry the change, and 17 nets were routed again. Figures in this section
+come from run r22.
+
+The GDS, netlist, parasitics and timing models are new files and replace release 2.1's, and the
+abstract and ``pin_order.txt`` are equal to release 2.1's (views check). The spare list holds the
+1,012 spares left, and ``taken_spares.tsv`` names the eight that the change took with their group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - release 2.1
+     - release 2.2
+   * - ``EMPTY_DEQ_COUNT`` behind a fatal error
+     - counts a follower of the same queue that sees pops which never happen
+     - counts only a dequeue whose queue held no cell
+   * - cells
+     - 54,685 placed and 1,020 spare
+     - 54,693 placed, of which 8 taken from the spares, and 1,012 spare
+   * - ``clk`` registers
+     - 9,726
+     - 9,728, the two taken flops on the gated clock leaves of the dequeue pipeline
+   * - setup at SS, hold at FF (func)
+     - +7.1 ps, +2.7 ps
+     - +7.5 ps, +2.5 ps on the same port path; the new flops +34.7 ps and +28.3 ps
+   * - power on the throughput workload at TT
+     - 129.762 mW
+     - 129.767 mW
+   * - edge of ``axi_clk`` at its pin, against ``clk``
+     - 60 ps before to 80 ps after
+     - the same, carried in the sign-off's constraints
+   * - scan
+     - the 102 spare flops off the chains
+     - the same chains; the 2 taken flops and 100 spare flops off them
+
+The two taken flops are not scan flops, so ATPG must treat them as non-scan flops, as the spare
+flops are. The insertion delays, the crossing slacks and the window are release 2.1's, since no
+``axi_clk`` sink was added. A further change starts from release 2.2's spare list.
+
 Pins
 ----
 

@@ -1096,3 +1096,33 @@ revision 0x514D0003 with ``spare_g38_xor_0`` and four rerouted nets. The sign-of
 layers unchanged, proved the netlist against the RTL with the new constant, passed 24 gate-level
 bench runs with the new value, and timed the changed path into ``u_regs.r_data_q[0]`` at
 +141.7 ps of setup at SS, 76 ps less than before.
+
+Release 2.2 is the first change made with the spares. The flag of the dequeued count (Dequeue
+pipeline) takes two registers and six gates, and ``eco/empty_count.tcl`` gives them the unused
+spares of the group nearest to the registers that the flag reads, g30 in the dequeue loop, whose
+farthest such register lies 30.5 um away:
+
+.. list-table:: The spares of release 2.2
+   :header-rows: 1
+   :widths: 30 70
+
+   * - spare
+     - function
+   * - ``OAI21x1``
+     - ``d4_false_pop_q | (d4_nonempty_q & stopped_q)``, from the inverted outputs of the three
+       registers
+   * - ``NOR2x1``
+     - ``!false_pop``, with the data net of ``fatal_q`` (``fatal`` held off by the core reset)
+   * - ``DFFHQNx1``
+     - ``d5_true_count_q``, on the gated clock leaf of ``d5_mark_q``
+   * - ``NOR2x1``, ``INVx1``, ``AO22x1``
+     - the next state of ``d4_false_pop_q``
+   * - ``DFFHQNx1``
+     - ``d4_false_pop_q``, on the gated clock leaf of ``d4_nonempty_q``
+   * - ``AO22x1``
+     - the counter's old term with ``!d4_false_pop_q``, its B pins left on the tie net
+
+Each register keeps the polarity of its RTL register, and its inverted output feeds the gate
+that needs it, so no inverter is spent on the flops. The slowest new path, from the core reset
+synchronizer through ``fatal_q``'s data net into ``d4_false_pop_q``, has 34.7 ps of setup at SS,
+and the new flops have at least 28.3 ps of hold at FF. Group g30 keeps eleven unused spares.

@@ -253,3 +253,14 @@ run are also written to ``signoff.csv`` by its ``--record`` option.
      - 0
      - 8,342; 8,343; 8,388; 8,505
      - `r20 <r20_release.rst>`_
+   * - r22
+     - parent of 1ed7876
+     - release 2.2, the empty-dequeue count mended on release 2.1's spares, metal only; SIGNOFF PASS
+     - 55,705 (the changed netlist) / 54,693 and 1,012 spares
+     - +7.5 (window in the constraints)
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 8,505
+     - `r22 <r22_empty_count.rst>`_

@@ -19,8 +19,9 @@ the south strip.
 ## Targets
 
 The table gives release 1.0 as signed off in r10; release 1.1, the same layout with the
-statistics clear added, release 2.0, the 1.1 GHz grade of release 1.1, and release 2.1, release
-2.0 with spare cells, have their own tables below.
+statistics clear added, release 2.0, the 1.1 GHz grade of release 1.1, release 2.1, release 2.0
+with spare cells, and release 2.2, release 2.1 with the empty-dequeue count mended on those
+spares, have their own tables below.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
@@ -46,6 +47,45 @@ database that repairs hold on the sign-off's extraction; the record
 [runs/r10_closure.rst](runs/r10_closure.rst) traces the cause and sets the flow's last slack
 against the sign-off's, endpoint by endpoint. The SRAM views are typical only, so every figure
 that involves the macros' timing or power is an estimate.
+
+## Release 2.2
+
+Release 2.2 is release 2.1 with the empty-dequeue count mended on the metal layers, with eight of
+its spare cells. Releases 1.0 to 2.1 count in `EMPTY_DEQ_COUNT` a dequeue that follows a dequeue
+of the same queue by one or two cycles and finds the queue empty only on the pops of dequeues
+that a fatal error answered empty, which never happen; release 2.2 counts a dequeue only when its
+queue held no cell, as the interface specifies (plan, Dequeue pipeline). Nothing else in the
+function changes, and `ID` reads 0x514D0002 as in releases 1.1 to 2.1. The mend and 15 directed
+cases in the bench's `test=ecc` are a patch on release 1.1's patched sources
+(eco/empty_dequeue_count.patch). A stage on release 2.1's routed database (eco/empty_count.tcl,
+`make empty-count`) connects two flops, two NOR2, an OAI21, an INV and two AO22 of the spare
+group g30 in the dequeue loop, the flops on the gated clock leaves of the D4 and D5 registers,
+and routes only the 17 nets whose pins changed. signoff/queue_manager_empty_count.toml holds it
+to release 2.1's base layers, ports, pins, pin order and outline and proves the changed netlist
+against the mended RTL.
+
+<img src="runs/r22_change_block.png" alt="release 2.2 with the change boxed" width="640">
+
+The routed block of run r22 with the eight taken spares boxed; the change up close, with its nets,
+is [runs/r22_change_detail.png](runs/r22_change_detail.png).
+
+| target | specification | release 2.2 (r22) |
+|---|---|---|
+| `EMPTY_DEQ_COUNT` behind a fatal error | a dequeue answered empty only because of the error is not counted | the 15 directed cases of `test=ecc` pass; 9 of them fail on release 2.1's RTL; 10 of 11 hand-made mutants of the mend killed, the survivor equivalent at the ports |
+| release 2.1 kept | a metal-only change | frozen passed with 0 changes to base layers, ports, pins, pin order and outline; cells added, moved, removed and resized 0; abstract and pin order equal to release 2.1's (views check) |
+| nets routed again | only those of the change | 17, each a net whose pins the change moved |
+| function | the mended RTL | rtl check: 117 of 117 outputs and 9,972 of 9,972 registers proved |
+| setup at SS, hold at FF | 0.909 ns, uncertainty 30 and 8 ps, with the window | +7.5 ps, +2.5 ps (func) on release 2.1's port path; the new flops +34.7 ps and +28.3 ps |
+| `axi_clk` window at the top | the notes' window, held by a check | 60 ps lead and 80 ps lag in the sign-off's constraints; `make clocks` measures 63.8 and 96.5 |
+| scan | taken flops off the chains, named | 9,964 flops on the 16 chains; the 2 taken flops and 100 spare flops off them, named by make scan-shift |
+| spares left | listed for the next change | 1,012 in the spare list, the 8 taken in taken_spares.tsv |
+| loop slack, power, static drop | none negative; against release 2.1 | +74.1 ps and +17.5 ps; 129.8 mW (5 uW more); 2.01% VDD, 2.57% VSS |
+| bench coverage, mutants | 90% of lines and branches; 85% of all, 70% of control | 99.7%, 98.9%; 26 of 30, 18 of 20, the survivors of release 1.1 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks, frozen, rtl and goals among them; six own checks passed |
+
+Every figure in the table comes from run r22 ([runs/r22_empty_count.rst](runs/r22_empty_count.rst)),
+whose bench held the first 12 of the 15 cases. What the top must take (nothing at the pins; new
+views and the two spare lists) is in the integration notes (doc/integration.rst, Release 2.2).
 
 ## Release 2.1
 
@@ -310,6 +350,21 @@ What stays open for release 2.1:
   input of `u_regs.aw_addr_q[10]` from `scan_in[6]` keeps 82.6 ps of hold at FF; `make clocks`
   measures the register crossings only.
 
+What stays open for release 2.2:
+
+- `ID` reads 0x514D0002 as in releases 1.1 to 2.1, so software cannot tell from it whether
+  `EMPTY_DEQ_COUNT` counts the dequeues above; the revision recipe of the spares was not used,
+  since the change asked for the count alone.
+- The two flops that the change took are not scan flops, so ATPG can neither set nor observe
+  them.
+- The project's own equivalence run on the changed netlist gave no answer within 900 s and
+  1800 s; the sign-off's rtl check is the proof.
+- The sign-off's mutant draw holds no mutant of the new logic; 11 hand-made mutants stand in,
+  and the one survivor (the fatal term without the core reset) rests on an argument, not a
+  proof.
+- The mended RTL takes `fatal` held off by the core reset, as `fatal_q` takes it, because the
+  routed block holds the term only in that form.
+
 The hand-off's SPEF files now carry the GDS's fixed time, so every view of a release rebuilds to
 the same file, and the views check fails a SPEF with another date (seen on the views of release
 1.1 from run r14).
@@ -359,11 +414,11 @@ sign-off's timing already covers the whole block.
 | tb/ | the self-checking top-level testbench |
 | model/ | the Python reference model and the Murphi protocol models |
 | tests/ | tests of the reference model, and inputs that the project's checks are shown to fail on |
-| constraints/ | the functional and scan-shift constraints of releases 1.0 and 1.1, and of the 1.1 GHz grade in constraints/1100mhz |
+| constraints/ | the functional and scan-shift constraints of releases 1.0 and 1.1, of the 1.1 GHz grade in constraints/1100mhz, and the `axi_clk` window that releases 2.1 and 2.2 add in constraints/spares |
 | flow/, scripts/ | the layout scripts by stage, run by make, the layout settings of each grade (flow/grades) and the project's checks |
 | tools/ | the tool commands, the synthesis script and their versions (see tools/README.rst) |
-| signoff/ | the sign-off configurations of the three releases, the specification's limits, and the open items (pending) when there are any |
-| eco/ | release 1.1: the patch of the RTL and bench, the change stage on the routed database of release 1.0, its make rules and its picture script |
+| signoff/ | the sign-off configurations of releases 1.0 to 2.2 and of the trial change of `ID`, the specification's limits, and the open items (pending) when there are any |
+| eco/ | the patches of the RTL and bench of releases 1.1 and 2.2, the change stages on the routed databases of releases 1.0 (1.1) and 2.1 (2.2), the spare cells of release 2.1, their make rules and picture scripts |
 | runs/ | the table of runs and a record of each run that decided something |
 
 ## Building and testing
@@ -379,48 +434,56 @@ of the flow with the prefix `1100mhz-`. `make spares` adds the spare cells of re
 grade's routed database in build/spares and writes its GDS and spare list, and the own checks
 and views of release 2.1 run there with the prefix `spares-`. `make spares-revision` makes the
 trial metal-only change of a new `ID` on a copy of it and runs part of the sign-off on it.
+`make empty-count` applies the patch of release 2.2 after the clear patch to a copy of the RTL
+and bench, runs its change stage on release 2.1's routed database and writes the GDS, the
+remaining spare list and the list of taken spares in build/empty_count; its own checks and views
+run there with the prefix `empty-count-`.
 
 `make ci` is the test command that CI runs: the reference model's tests, the lock, design,
-bench, coverage and mutant checks of the sign-off on the patched RTL and bench of release 1.1,
+bench, coverage and mutant checks of the sign-off on the patched RTL and bench of release 2.2,
 the flow of release 1.0 through placement, equivalence of the placed netlist with the RTL, the
 early sign-off and the floorplan check, and then the lock, design and bench checks of the 1.1 GHz
 grade (its bench runs at 0.909 ns), the grade's flow through placement, and the lock and design
 checks of release 2.1's configuration. Since rtl/ and tb/ of release 1.0 no longer change and
-the patched copy differs from them only by the clear, CI no longer runs the design, bench,
-coverage and mutant checks on release 1.0's own RTL and bench. Those checks remain in `make
-signoff-ci` and in the whole sign-off of release 1.0 (`make signoff-1.0`).
+release 2.2's copy differs from them only by the clear and the mend, CI no longer runs the
+design, bench, coverage and mutant checks on the sources of releases 1.0 and 1.1. Those checks
+remain in `make signoff-ci`, `make eco1-signoff-ci` and the whole sign-offs (`make signoff-1.0`,
+`make signoff-1.1`).
 
-`make signoff` runs `make signoff-1.0`, `make signoff-1.1`, `make signoff-2.0` and `make
-signoff-2.1`. The first rebuilds release 1.0 to GDS and runs the whole sign-off of
+`make signoff` runs `make signoff-1.0`, `make signoff-1.1`, `make signoff-2.0`, `make
+signoff-2.1` and `make signoff-2.2`. The first rebuilds release 1.0 to GDS and runs the whole sign-off of
 signoff/queue_manager.toml, the second makes the change and runs the sign-off of
 signoff/queue_manager_eco1.toml, the third builds the 1.1 GHz grade and runs the sign-off of
-signoff/queue_manager_1100mhz.toml, and the fourth adds the spare cells and runs the sign-off of
-signoff/queue_manager_spares.toml. Each records its figures in runs/signoff.csv and then runs the
+signoff/queue_manager_1100mhz.toml, the fourth adds the spare cells and runs the sign-off of
+signoff/queue_manager_spares.toml, and the fifth makes the change of release 2.2 and runs the
+sign-off of signoff/queue_manager_empty_count.toml. Each records its figures in runs/signoff.csv and then runs the
 project's own checks of what the sign-off command does not measure (`make checks`, and the same
-checks on build/eco1, build/1100mhz and build/spares), and draws its pictures. Release 1.0 also writes the flow's timing against the sign-off's (`make
+checks on build/eco1, build/1100mhz, build/spares and build/empty_count), and draws its pictures. Release 1.0 also writes the flow's timing against the sign-off's (`make
 timing-table`):
 
 | target | check |
 |---|---|
 | `make targets` | starting utilization at the floorplan, utilization after routing, SLVT share, placed cell count (spare cells counted apart), and the bench's enqueue and dequeue latency |
 | `make loop-slack` | setup (SS) and hold (FF) through each of the eight next-pointer macros on the sign-off's parasitics; a macro with no path fails |
-| `make scan-shift` | traces the 16 chains of the routed netlist and shifts a random pattern through all of them in simulation; names every flop off the chains (spare flops by the spare list, reset synchronizers) and fails on any other |
+| `make scan-shift` | traces the 16 chains of the routed netlist and shifts a random pattern through all of them in simulation; names every flop off the chains (spare flops by the spare list, flops that a change took from the spares, reset synchronizers) and fails on any other |
 | `make four-state` | runs the RTL and both netlists from an all-X start through both resets and holds every valid and ready known afterwards |
-| `make views` | writes the hand-off views into build/handoff and checks them: each timing model against the sign-off's port paths, read back at a generated top, the LEF abstract against the routed database, the fixed dates of the GDS and the SPEF, and the spare list of release 2.1 against the database |
+| `make views` | writes the hand-off views into build/handoff and checks them: each timing model against the sign-off's port paths, read back at a generated top, the LEF abstract against the routed database, the fixed dates of the GDS and the SPEF, and the spare lists of releases 2.1 and 2.2 (with the spares that the change took) against the database |
 | `make clocks` | insertion delay of both clocks at SS, TT and FF, their skew at the crossing registers and the spread at the port registers; fails when the `axi_clk` window is narrower than the release's row in the integration notes |
 
 Each was seen to fail on a doctored input (a swapped chain link, a cut reset, a widened core, a
 cut SPEF, a macro timing arc disabled, a moved pin, a loosened model, a clock that reaches no
 register, a GDS or a SPEF with the time of writing, a missing file, and release 1.0's layout
 timed at 0.909 ns for the loop's forwarded paths, spare lists with a row moved, dropped or on
-another tie net, and a clocks summary with its lag doctored to 70 ps). `make model` runs the protocol models, outside CI.
+another tie net, a spare taken by no net and release 2.2's spares without the taken list, a
+model 8 ps looser than the sign-off where the layout tool agrees with it, and a clocks summary
+with its lag doctored to 70 ps). `make model` runs the protocol models, outside CI.
 
-`make handoff RUN=NAME` builds and checks the views of releases 1.1, 2.0 and 2.1 after a sign-off
-and adds to each a manifest with each file's SHA-256, the release, the commit and the run; the
-views of release 2.0 must have release 1.1's abstract and pin order, and those of release 2.1
-release 2.0's; `make handoff-1.0 RUN=NAME`
+`make handoff RUN=NAME` builds and checks the views of releases 1.1, 2.0, 2.1 and 2.2 after a
+sign-off and adds to each a manifest with each file's SHA-256, the release, the commit and the
+run; the views of release 2.0 must have release 1.1's abstract and pin order, those of release
+2.1 release 2.0's, and those of release 2.2 release 2.1's; `make handoff-1.0 RUN=NAME`
 does the same for release 1.0. The integration notes (doc/integration.rst, Views) list the
-files, which are not kept in the repository. `make release RUN=NAME` runs the four sign-offs
+files, which are not kept in the repository. `make release RUN=NAME` runs the five sign-offs
 with their release bars, comparing the figures with runs/signoff.csv instead of recording them,
 and then `make handoff`.
 
