@@ -264,3 +264,14 @@ run are also written to ``signoff.csv`` by its ``--record`` option.
      - 0
      - 8,505
      - `r22 <r22_empty_count.rst>`_
+   * - r23
+     - 1ed7876
+     - release 2.2 (and 1.0 to 2.1 rebuilt), SIGNOFF PASS for all five
+     - as r10, r12, r17, r19 and r22
+     - +124.0; +123.7; +45.1; +7.1; +7.5
+     - 0
+     - +12.3; +12.3; +11.7; +2.7; +2.5
+     - 0
+     - 0
+     - 8,342; 8,343; 8,388; 8,505; 8,505
+     - `r23 <r23_release.rst>`_

@@ -83,6 +83,14 @@ is [runs/r22_change_detail.png](runs/r22_change_detail.png).
 | bench coverage, mutants | 90% of lines and branches; 85% of all, 70% of control | 99.7%, 98.9%; 26 of 30, 18 of 20, the survivors of release 1.1 |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks, frozen, rtl and goals among them; six own checks passed |
 
+Release 2.2 is commit 1ed7876, run r23 ([runs/r23_release.rst](runs/r23_release.rst)). `make
+release RUN=r23` from a fresh clone beside the project's checkout ended in SIGNOFF PASS for all
+five configurations under the release bars (29, 30, 30, 30 and 30 checks, each record check
+against r10, r12, r17, r19 and r22), all six own checks passed on each database, and the views
+of releases 1.1, 2.0, 2.1 and 2.2 were built and checked with manifests that name the release,
+r23 and 1ed7876; no model was found looser than the sign-off. Releases 1.0 to 2.1 rebuilt file
+for file as in r20, and release 2.2 as in r22. Its bench ran all 15 cases.
+
 Every figure in the table comes from run r22 ([runs/r22_empty_count.rst](runs/r22_empty_count.rst)),
 whose bench held the first 12 of the 15 cases. What the top must take (nothing at the pins; new
 views and the two spare lists) is in the integration notes (doc/integration.rst, Release 2.2).
