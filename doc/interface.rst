@@ -566,9 +566,10 @@ values return their reset values during the reset.
 A register reset alone (``axi_rst_n``) returns the settings to their defaults and leaves traffic
 running. The settings return to their defaults at the third rising edge of ``axi_clk`` after
 ``axi_rst_n`` falls. Requests accepted at that edge or later use the defaults, and earlier ones may
-use either value. An AXI transfer that was not complete gets no response, since the register master
-is reset with the interface, and an injection not yet armed in the core is lost. The first AXI
-transfer is accepted within 8 ``axi_clk`` cycles after ``axi_rst_n`` rises.
+use the value before the reset, the default, or the value of a write accepted on both write
+channels before ``axi_rst_n`` fell. An AXI transfer that was not complete gets no response, since
+the register master is reset with the interface, and an injection not yet armed in the core is
+lost. The first AXI transfer is accepted within 8 ``axi_clk`` cycles after ``axi_rst_n`` rises.
 
 Integration requirements
 ------------------------
